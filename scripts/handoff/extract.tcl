@@ -1,5 +1,5 @@
 # Parasitics and the logical netlist of the routed block
-# usage: the router, with PLATFORM_DIR, LAYOUT_DIR, HANDOFF_DIR and RCX_RULES in the environment
+# usage: the router, with PLATFORM_DIR, LAYOUT_DIR, HANDOFF_DIR, RCX_RULES, OPENROAD and THREADS in the environment
 
 source [file join [file dirname [info script]] load.tcl]
 read_block SS
@@ -37,8 +37,12 @@ write_verilog -remove_cells $physical $out/work/bfw_nophys.v
 
 # Extraction
 #
-# The cut resistances come from the platform's RC script, as in sign-off;
-# the rules file has no via values.
-source $platform_set_rc
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/work/bfw.spef
+# The open extractor reads the final DEF with the platform's cut resistances,
+# exactly as sign-off does. The router's own extraction gave 8% more
+# capacitance with the same rules.
+file delete $out/work/bfw.spef
+set ::env(DEF) $::env(LAYOUT_DIR)/final.def
+set ::env(SPEF) $out/work/bfw.spef
+exec {*}$::env(OPENROAD) -no_splash -no_init -threads $::env(THREADS) -exit \
+    [file dirname [file dirname [file dirname [file normalize [info script]]]]]/flow/extract.tcl \
+    > $out/work/bfw_extract.log 2>@1
