@@ -4,7 +4,7 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 FLOW_HOME ?= /opt/orfs/flow
 RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns_m7.rules
 SDC_HELPER ?= /opt/signoff/sdc.tcl
-STA ?= sta -no_splash -exit
+STA ?= sta -no_splash -threads $(THREADS) -exit
 
 export HANDOFF_DIR RCX_RULES PNR STA
 
@@ -22,7 +22,7 @@ $(LAYOUT_DIR)/gds.stamp:
 
 handoff_views: $(LAYOUT_DIR)/gds.stamp
 	@$(call handoff_step,extract,$(LAYOUT_DIR)/finish.stamp $(PLATFORM_DIR)/platform.stamp $(RCX_RULES) \
-	    scripts/handoff/extract.tcl scripts/handoff/load.tcl)
+	    scripts/handoff/extract.tcl scripts/handoff/load.tcl flow/extract.tcl)
 	@$(call handoff_step,arrivals,$(HANDOFF_WORK)/extract.stamp $(SDC_FUNC) $(SDC_SHIFT) $(SDC_HELPER) \
 	    scripts/handoff/arrivals.tcl scripts/handoff/ports.tcl)
 	@$(call handoff_step,sdc,$(HANDOFF_WORK)/arrivals.stamp scripts/handoff/standalone_sdc.py)

@@ -64,7 +64,11 @@ def main():
 
     layers = sorted(f"{info.layer}/{info.datatype}" for info in merged.layer_infos())
     print(f"merge_gds: {merged.cells()} cells, layers {' '.join(layers)}")
-    merged.write(args.out)
+    # The GDS header and every structure carry write dates unless told not to, so two runs would differ.
+    save = db.SaveLayoutOptions()
+    save.set_format_from_filename(args.out)
+    save.gds2_write_timestamps = False
+    merged.write(args.out, save)
     print(f"merge_gds: wrote {args.out}")
 
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Port slacks of the Liberty model against the flat block; fails on any difference over the limit."""
+"""Two sets of port slacks, such as the Liberty model's against the flat block's; fails on any difference over the limit."""
 
 import argparse
 import sys
@@ -20,24 +20,27 @@ def main():
     parser.add_argument("--model", type=Path, required=True)
     parser.add_argument("--limit", type=float, default=10.0, help="ps")
     parser.add_argument("--label", default="")
+    parser.add_argument("--names", nargs=2, default=["flat", "model"], metavar=("FLAT", "MODEL"),
+                        help="what the two sides are called in the messages")
     parser.add_argument("--show", nargs="*", default=[], help="ports to print")
     parser.add_argument("--skip", nargs="*", default=[], help="ports the model cannot hold")
     args = parser.parse_args()
 
     flat = {key: value for key, value in read(args.flat).items() if key[0] not in args.skip}
     model = {key: value for key, value in read(args.model).items() if key[0] not in args.skip}
+    first, second = args.names
     failures = []
     missing = sorted(set(flat) ^ set(model))
     for port, side in missing:
-        where = "flat block" if (port, side) in flat else "model"
-        failures.append(f"{port} {side}: only in the {where}")
+        where = first if (port, side) in flat else second
+        failures.append(f"{port} {side}: only in {where}")
     worst = (0.0, None)
     for key in sorted(set(flat) & set(model)):
         difference = model[key] - flat[key]
         if abs(difference) > abs(worst[0]):
             worst = (difference, key)
         if abs(difference) > args.limit:
-            failures.append(f"{key[0]} {key[1]}: flat {flat[key]:.2f}, model {model[key]:.2f} ps")
+            failures.append(f"{key[0]} {key[1]}: {first} {flat[key]:.2f}, {second} {model[key]:.2f} ps")
         if key[0] in args.show:
             print(f"{args.label}\t{key[0]}\t{key[1]}\t{flat[key]:.2f}\t{model[key]:.2f}\t{difference:+.2f}")
     if not flat:

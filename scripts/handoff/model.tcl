@@ -7,8 +7,32 @@ set stem [string tolower $corner]
 read_block $corner
 read_spef $::env(HANDOFF_DIR)/bfw_$stem.spef
 
+# Stop on a second corner's cells, which would give the fast view slow clock-to-output arcs
+set loaded 0
+foreach lib [get_libs *] {
+    set name [get_name $lib]
+    if {[regexp {_(SS|TT|FF)_} $name -> other]} {
+        if {$other ne $corner} {
+            error "model: $name is loaded in the session of corner $corner"
+        }
+        incr loaded
+    }
+}
+if {$loaded == 0} {
+    error "model: no cell library of corner $corner is loaded"
+}
+
+# The clock port's driving cell would go into every arc of the model.
+set file [open $::env(SDC)]
+set constraints [read $file]
+close $file
+if {[regexp -line {^\s*set_driving_cell} $constraints]} {
+    error "model: $::env(SDC) sets a driving cell"
+}
+
 set ::bfw_corner $corner
 read_sdc $::env(SDC)
+puts "model: corner $corner, $loaded cell libraries of that corner, no driving cell"
 write_timing_model -library_name bfw_$stem -cell_name bfw $::env(HANDOFF_DIR)/work/bfw_$stem.lib
 
 # Ports with a path through an SRAM macro

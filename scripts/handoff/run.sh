@@ -35,11 +35,13 @@ extract)
     ;;
 
 arrivals)
+    # The timer reads -reference_pin as sign-off does. The router's own reading of it on output delays
+    # was 19 to 34 ps off sign-off's, so the project's slacks are taken from the timer.
     for mode in func shift; do
         sdc=$SDC_FUNC
         [ "$mode" = shift ] && sdc=$SDC_SHIFT
         for corner in $corners; do
-            CORNER=$corner MODE=$mode SDC=$sdc run "$PNR" arrivals "arrivals_${mode}_$(lower "$corner")"
+            CORNER=$corner MODE=$mode SDC=$sdc run "$STA" arrivals "arrivals_${mode}_$(lower "$corner")"
         done
     done
     ;;
@@ -65,7 +67,8 @@ models)
     # A session a corner: with several corners loaded, the fast view takes slow delays.
     for corner in $corners; do
         stem=$(lower "$corner")
-        CORNER=$corner SDC=$work/bfw_func_model.sdc run "$PNR" model "model_$stem"
+        CORNER=$corner SDC=$work/bfw_func_model.sdc run "$PNR" model "liberty_$stem"
+        grep "^model: corner" "$work/liberty_$stem.log"
         python3 $here/finish_lib.py "$work/bfw_$stem.lib" --corner "$corner" --sdc "$work/bfw_func_model.sdc" \
             --source-sdc "$SDC_FUNC" --spef "$out/bfw_$stem.spef" --layout "$layout" \
             --sram-ports "$work/sram_ports_$stem.txt" --out "$out/bfw_$stem.lib"
@@ -112,20 +115,22 @@ check)
     CORNER=TT MODEL=$out/bfw_tt.lib WRAPPER=$work/bfw_top.v SDC=$out/bfw_func.sdc OUT=$work/model_tt.slacks \
         run "$STA" port_slacks model_tt
 
-    # Netlist, SPEF and both SDCs in the timer
+    # Netlist, SPEF and both stand-alone SDCs in the timer, held to the project's SDC at every corner
     for mode in func shift; do
-        FLAT=timer CORNER=SS NETLIST=$out/bfw.v SPEF=$out/bfw_ss.spef SDC=$out/bfw_$mode.sdc \
-            OUT=$work/timer_${mode}_ss.slacks run "$STA" port_slacks "timer_${mode}_ss"
-        grep -A3 "^Found\|annotat" "$work/timer_${mode}_ss.log" | head -8 || true
+        for corner in $corners; do
+            stem=${mode}_$(lower "$corner")
+            FLAT=timer CORNER=$corner NETLIST=$out/bfw.v SPEF=$out/bfw_$(lower "$corner").spef SDC=$out/bfw_$mode.sdc \
+                OUT=$work/timer_$stem.slacks run "$STA" port_slacks "timer_$stem"
+            python3 $here/compare.py --flat "$work/$stem.project_slacks" --model "$work/timer_$stem.slacks" \
+                --limit 5 --label "sdc-$stem" --names project stand-alone || failed=1
+        done
     done
+    grep -A3 "^Found\|annotat" "$work/timer_func_ss.log" | head -8 || true
     echo "handoff: flat block in the timer against the router, SS, for information"
     python3 $here/compare.py --flat "$work/flat_ss.slacks" --model "$work/timer_func_ss.slacks" \
-        --label timer-vs-router | grep -v "^compare: FAIL" || true
-    echo "handoff: project SDC against the stand-alone one, router, SS, for information"
-    python3 $here/compare.py --flat "$work/func_ss.project_slacks" --model "$work/flat_ss.slacks" \
-        --label standalone-vs-project | grep -v "^compare: FAIL" || true
+        --label timer-vs-router --names router timer | grep -v "^compare: FAIL" || true
     if [ "$failed" != 0 ]; then
-        echo "handoff: the Liberty model differs from the flat block" >&2
+        echo "handoff: the Liberty model differs from the flat block, or a stand-alone SDC from the project's" >&2
         exit 1
     fi
     ;;

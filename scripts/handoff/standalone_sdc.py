@@ -13,29 +13,43 @@ BUDGET_COMMENT = "# Port budgets count from the mean clock arrival at the regist
 
 
 def read_arrivals(specs):
+    """{corner: {clock: (mean, early, late, register pin)}} from the arrivals step's files."""
     arrivals = {}
     for spec in specs:
         corner, path = spec.split("=", 1)
         arrivals[corner] = {}
         for line in Path(path).read_text().splitlines():
-            clock, value = line.split("\t")
-            arrivals[corner][clock] = float(value)
+            fields = line.split("\t")
+            if len(fields) != 5:
+                raise ValueError(f"{path}: not clock, mean, early, late and pin: {line}")
+            clock, mean, early, late, pin = fields
+            arrivals[corner][clock] = (float(mean), float(early), float(late), pin)
+        if not arrivals[corner]:
+            raise ValueError(f"{path}: no clock")
     return arrivals
 
 
 def arrival_table(name, arrivals):
     corners = " ".join(arrivals)
     lines = [
-        "# Port budgets count from the mean clock arrival at the registers. The arrivals below were measured",
-        "# on the routed layout with extracted wires, in ps, and each port delay adds its clock's arrival to the",
-        "# budget, so the delays count from the clock ports. Set bfw_corner before reading this file.",
+        "# The project's budgets count from the clock at one register near the mean arrival, from its early",
+        "# arrival for -min and its late one for -max, as sign-off times them. Those arrivals are below, in ps,",
+        "# measured on the routed layout with extracted wires. Each port delay adds them to its budget, so the",
+        "# delays count from the clock ports. Set bfw_corner before reading this file.",
+        "#",
+        "#   corner  clock      mean    early   late    register",
+    ]
+    for corner, clocks in arrivals.items():
+        for clock, (mean, early, late, pin) in clocks.items():
+            lines.append(f"#   {corner:6s}  {clock:9s}  {mean:6.1f}  {early:6.1f}  {late:6.1f}  {pin}")
+    lines += [
         "if {![info exists ::bfw_corner] || $::bfw_corner ni {%s}} {" % corners,
         '    error "%s: set bfw_corner to one of %s"' % (name, corners),
         "}",
-        "set mean_arrival [dict get {",
+        "set clock_arrival [dict get {",
     ]
     for corner, clocks in arrivals.items():
-        pairs = " ".join(f"{clock} {value:.1f}" for clock, value in clocks.items())
+        pairs = " ".join(f"{clock} {{{early:.2f} {late:.2f}}}" for clock, (_, early, late, _) in clocks.items())
         lines.append(f"    {corner} {{{pairs}}}")
     lines.append("} $::bfw_corner]")
     return lines
@@ -58,19 +72,20 @@ def convert(source, name, arrivals, keep_drivers):
         if match:
             variable, clock = match.groups()
             clocks[variable] = clock
-            out.append(f"set {variable} [dict get $mean_arrival {clock}]")
+            out.append(f"lassign [dict get $clock_arrival {clock}] {variable}_early {variable}_late")
             continue
         match = PORT_DELAY.match(stripped)
         if match:
             command, variable, side, budget, ports = match.groups()
             if variable not in clocks:
                 raise ValueError(f"{source}: ${variable} is no clock arrival: {line}")
-            if command == "set_input_delay":
-                delay = f"[expr {{${variable} + {budget}}}]"
-            else:
-                delay = f"[expr {{{budget} - ${variable}}}]"
-            side = f"{side} " if side else ""
-            out.append(f"{command} -clock {clocks[variable]} {side}{delay} {ports}")
+            for side in [side] if side else ["-min", "-max"]:
+                arrival = f"${variable}_{'early' if side == '-min' else 'late'}"
+                if command == "set_input_delay":
+                    delay = f"[expr {{{arrival} + {budget}}}]"
+                else:
+                    delay = f"[expr {{{budget} - {arrival}}}]"
+                out.append(f"{command} -clock {clocks[variable]} {side} {delay} {ports}")
             continue
         if "at_mean_arrival" in line or "{*}$" in line or stripped.startswith("source"):
             raise ValueError(f"{source}: no stand-alone form for: {line}")
@@ -92,8 +107,8 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
-    arrivals = read_arrivals(args.arrivals)
     try:
+        arrivals = read_arrivals(args.arrivals)
         body = convert(args.sdc, args.out.name, arrivals, not args.no_driving_cell)
     except ValueError as error:
         sys.exit(f"standalone_sdc: {error}")
