@@ -31,6 +31,7 @@ include tools/equiv.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/pictures.mk
+include scripts/power.mk
 
 .PHONY: help platform synth
 
