@@ -32,6 +32,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/pictures.mk
 include scripts/power.mk
+include scripts/paths.mk
 
 .PHONY: help platform synth
 
