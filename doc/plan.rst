@@ -860,6 +860,13 @@ reset into its gate's enable, or it would never see the reset
 (Bowerbird-BFW design review, R3). The leaves behind each gate get their own
 branch of the tree, so that gated and free registers stay balanced.
 
+Synthesis adds gates of its own for register enables that 16 bits or more
+share, in place of their feedback multiplexers: 132 ``ICGx1`` cells, most of
+them behind a gate of the RTL with a narrower enable. It ties their test
+enable low, and the scan swap after the floorplan moves each one to
+``scan_en``, so that shift clocks every register. Equivalence and sign-off's
+RTL check take these gates as enables.
+
 
 Resets
 ------
