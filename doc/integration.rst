@@ -522,15 +522,18 @@ README of their own.
        taps or decaps
    * - SPEF
      - ``bfw_ss.spef``, ``bfw_tt.spef``, ``bfw_ff.spef``
-     - one extraction by the router with the kit's rules, written under
-       three names because the kit has a single set of rules
+     - one extraction by the open extractor with the kit's rules cut to M1
+       to M7, as sign-off extracts, written under three names because the
+       kit has a single set of rules
    * - SDC
      - ``bfw_func.sdc``, ``bfw_shift.sdc``
      - stand-alone constraints of the two modes with the port budgets
        counted from the clock pins. The reader sets ``bfw_corner`` to
        ``SS``, ``TT`` or ``FF`` before ``read_sdc``, which picks that
-       corner's mean arrivals, and the file stops with an error if it is
-       not set.
+       corner's early and late arrival at the register that the project's
+       budgets count from, and the file stops with an error if it is not
+       set. Timed on the hand-off SPEF, every port check agrees with the
+       project's constraints within 0.01 ps at SS, TT and FF.
 
 In the Liberty views the setup and hold arcs hold the block's own 5%
 derates, while the clock-to-output arcs are nominal. The top's

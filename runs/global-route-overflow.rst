@@ -110,3 +110,48 @@ Detailed routing is clean (0 violations), so the edges stay on the pending
 list, with 4 on the signed-off layout and 3 as the best figure (trial D). The next step is room for column 2 that the
 outline does not give today, for example its own band in the east region
 at the cost of the output strips' spacing.
+
+Release 1.1
+-----------
+
+The synthesis clock gates of release 1.1 changed the placement, and a MAC
+column settled in the crossing itself (x = 140 to 195 um). With the strap
+pattern of release 1.0 global routing then ran 29 edges over, one at each
+strap pair left in the crossing, and the hold repair changes alone had
+given 3. Each trial below is the release 1.1 flow with one change, run to
+global routing from the floorplan (runs on 2026-12-25, scratch builds from
+the working tree at 12b4960).
+
+.. list-table:: Global routing with the synthesis clock gates (edges over)
+   :header-rows: 1
+
+   * - change
+     - edges
+   * - release 1.0 strap pattern (every second pair over the crossing cut)
+     - 29
+   * - one pair in four left over the crossing
+     - 47
+   * - target density 0.55, 0.58, 0.66, 0.70 (0.62 in the flow)
+     - 290, 153, 109, 443
+   * - partial placement blockage over the crossing, 40% and 55%
+     - 49, 23
+   * - 55% blockage with every pair over the crossing cut
+     - 10
+   * - one pair left in the middle of the crossing
+     - 14
+   * - pairs left at both ends of the crossing
+     - 10
+   * - every pair over the crossing cut
+     - 4, with 3.2% static drop (limit 3%)
+   * - only the pair at the crossing's east end left (release 1.1)
+     - 4, with 2.4% static drop
+
+Every strap pair left in the crossing again drew edges, as the record
+above found. Only the pattern with none, or with the east pair alone, gave
+as few edges as release 1.0, and sign-off's ir check rules out none: its
+drop peaked at x = 187.4 um, in the middle of a 35 um stretch of rails fed
+from its ends. The release 1.1 layout has 4 edges, at x = 167, 185, 187
+and 197 um, so the count has not grown, and detailed routing is clean.
+Placement density and a blockage over the crossing moved the column but
+not the demand. The pending row stays with 4 edges and the best figure of
+3.

@@ -213,6 +213,8 @@ Open and unchecked
   more pessimistic, and it is the one the model follows.
 - Against the project SDC, the stand-alone one moves port slacks by up to
   24 ps, the distance between the helper's register and the mean arrival.
+  Mended after this record: the budgets now count from that register's
+  early and late arrival (``handoff-port-timing.rst``).
 - The TT view was read and timed in OpenSTA but not compared, and
   ``shift`` has no Liberty view.
 - The top test reaches three block pins. The other 485 pins were checked

@@ -9,3 +9,7 @@ date,commit,run,stage,clk_core_wns_ps,clk_core_tns_ps,hold_wns_ps,overflow,drc,c
 2026-12-25,07eab17,eco,repair on extracted wires,26.5,0,9.3,,0,,35584,sign-off slack check after the eco stage (30 hold buffers added); flow +26.2 and +9.8
 2026-12-25,07eab17,reserved_coupling,reserved M7 tracks switching against the block,20.2,0,8.1,,,,,own check with coupling to reserved-track nets x2 at SS; x1 +24.6 against sign-off's grounded +23.0
 2026-12-25,b551c9a,gds,routed and signed-off checks,20.4,0,4.8,4,0,63514,35530,sign-off figures on the layout built at 89053ba; wide trunk rule and SRAM clock branch; hold worst of SS and FF; IR 1.05%
+2026-12-25,8ac4664,trial T3,routed and partial sign-off,61.4,0,2.7,3,,,,power-area-1.1.rst; hold margin just under 0 before routing and as 1 ps of uncertainty after; 353 hold cells; cell area 9920.6 um2 (flow)
+2026-12-25,8ac4664,trial T10,routed and partial sign-off,27.9,0,3.8,29,,,,power-area-1.1.rst; synthesis clock gates; 158.3 mW; cell area 9653.4 um2 (flow)
+2026-12-25,12b4960,trial T12,routed and partial sign-off,13.8,0,3.1,4,,,,power-area-1.1.rst; registers sized down and no strap pair over the crossing; 155.9 mW; IR 3.2% failed
+2026-12-25,12b4960,trial T13,routed and partial sign-off,14.5,0,2.8,4,,,,power-area-1.1.rst; east strap pair kept over the crossing; 155.6 mW; IR 2.4%; cell area 9519.8 um2
