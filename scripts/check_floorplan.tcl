@@ -135,7 +135,14 @@ foreach inst $macros {
         dict set pair_macros $half,$group $slot [$inst getBBox]
     }
 }
+# Known exception: global placement left one register of the apply unit's
+# delay line at the foot of the south row's channel g0. Moving it out before
+# legalization raised global-route overflow from 4 to 8 edges, so it stays
+# (runs/global-route-overflow.rst, Release 1.1). Any other stranger fails,
+# and so does this entry once the register has left the channel.
+set known_strangers {u_apply.delay_line[4][35]$_DFF_P_}
 set strangers 0
+set known_found {}
 dict for {pair slots} $pair_macros {
     lassign [split $pair ,] half group
     set low [dict get $slots 0]
@@ -150,12 +157,19 @@ dict for {pair slots} $pair_macros {
             set name [string map {\\ {}} [$inst getName]]
             if {![regexp $pair_units $name -> owner_half owner_group]
                 || $owner_half != $half || $owner_group != $group} {
-                incr strangers
+                if {$name in $known_strangers} {
+                    lappend known_found $name
+                } else {
+                    puts "stranger in pair channel $half,$group: $name"
+                    incr strangers
+                }
             }
         }
     }
 }
-check [expr {$strangers == 0}] "$strangers registers of other units in the pair channels"
+check [expr {$strangers == 0}] "$strangers registers of other units in the pair channels, besides the known exception"
+check [expr {[llength $known_found] == [llength $known_strangers]}] \
+    "known exception in a pair channel still there: [join $known_found {, }]"
 
 # Reserved M7 tracks
 #
