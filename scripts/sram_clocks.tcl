@@ -16,17 +16,25 @@ open_stage_at_corners $stage
 set_propagated_clock [all_clocks]
 # Parasitics
 #
-# The kit has one set of extraction rules. The timer takes the extraction
-# from a SPEF, read once for each corner.
+# Routed stages are timed on sign-off's extraction, which the open extractor
+# gives from the stage's DEF (flow/extract.tcl); the finish stage has written
+# it already. The router's own extraction puts 1.6 times the capacitance on
+# the wide clock trunks. The kit has one set of rules, so one SPEF serves
+# both corners.
 if {$stage eq "final" || [string match 9_* $stage]} {
-    dict for {layer ohms} $platform_cut_resistance {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    set spef [file join $layout_dir $stage.spef]
+    if {$stage ne "final"} {
+        set spef [file join $layout_dir reports sram_clocks.spef]
+        file mkdir [file dirname $spef]
+        file delete $spef
+        set ::env(DEF) [file join $layout_dir $stage.def]
+        set ::env(SPEF) $spef
+        exec {*}$::env(OPENROAD) -no_splash -no_init -threads $threads -exit $flow_dir/extract.tcl \
+            > [file join $layout_dir reports sram_clocks_extract.log] 2>@1
     }
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_rcx_rules
-    set spef [file join $layout_dir reports sram_clocks.spef]
-    file mkdir [file dirname $spef]
-    write_spef $spef
+    if {![file exists $spef]} {
+        error "no extraction $spef"
+    }
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
