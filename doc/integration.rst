@@ -9,8 +9,9 @@ M7 tracks to the chip's buses, and takes its supply from bumps on its M7
 straps. The ports and their behaviour are defined in the Bowerbird-BFW
 interface specification.
 
-The figures below are from the sign-off run of commit b551c9a, which passed
-every check, and from the hand-off views of the same layout. A figure from
+The figures below are from sign-off's recorded run of release 1.1 (commit
+0ee1be8), which passed every check and left only the standard-cell area
+goal open, and from the hand-off views of the same layout. A figure from
 another run names that run.
 
 
@@ -249,11 +250,13 @@ block coordinates, so in MX they mirror with the block.
    * - figure
      - value
    * - power at TT on the workload
-     - 161.2 mW, of which 115.7 mW in the 18 macros
+     - 155.6 mW, of which 115.7 mW in the 18 macros
    * - static IR drop, worst rail
-     - 7.4 mV, 1.05% of 0.7 V (limit 3%, 21 mV)
+     - 16.8 mV, 2.40% of 0.7 V (limit 3%, 21 mV)
 
-Eight instances draw about 1.29 W on the workload. The switching activity
+Eight instances draw about 1.25 W on the workload. The drop peaks in the
+central channel at x = 187 um, where the rails under the W1 to W2 bus
+crossing are fed from M5 straps 29.4 um apart. The switching activity
 comes from a simulation without cell delays, so glitch power is left out.
 
 The specification gives this block 3% of the supply on each rail
@@ -286,28 +289,27 @@ block was signed off.
    * - ``clk_core``
      - 1.41 GHz (709 ps)
      - south edge, M7, x = 147.536 um
-     - 310.3
-     - 224.5
-     - 176.9
+     - 317.0
+     - 237.6
+     - 193.0
    * - ``clk_fh``
      - 390.625 MHz (2.56 ns)
      - south edge, M3, x = 8.217 um
-     - 202.2
-     - 151.1
-     - 122.4
+     - 193.9
+     - 144.1
+     - 116.1
    * - ``clk_reg``
      - 100 MHz (10 ns)
      - south edge, M3, x = 22.905 um
-     - 61.0
-     - 45.2
-     - 36.3
+     - 93.0
+     - 67.5
+     - 53.1
 
-The arrivals are those of the hand-off SDC, measured on the routed layout
-with the hand-off SPEF. The Liberty views carry the same trees as clock tree
-path arcs, which give the shortest and longest insertion delay rather than
-the mean. Sign-off's own extraction puts the mean ``clk_core`` arrival at 308.1,
-231.2 and 187.9 ps. Every port register lies within 7.2 ps of the mean at
-every corner (limit 5% of the period). SS is 0.63 V and 100 C, TT 0.7 V and
+The arrivals are sign-off's, on its own extraction, which the hand-off
+SPEF now equals. The Liberty views carry the same trees as clock tree path
+arcs, which give the shortest and longest insertion delay rather than the
+mean. Every port register lies within 9.8 ps of the mean at every corner
+(limit 5% of the period). SS is 0.63 V and 100 C, TT 0.7 V and
 25 C, and FF 0.77 V and 0 C.
 
 The three clocks are mutually asynchronous, and the chip need not relate
@@ -540,7 +542,7 @@ derates, while the clock-to-output arcs are nominal. The top's
 ``set_timing_derate`` must therefore apply to the instance. With the derate
 taken off the instance, the outputs came out about 24 ps optimistic for
 both setup and hold. With it, the models agree with the flat block within
-4.7 ps on all 958 port checks at SS and at FF. The early clock-to-output
+4.3 ps on all 958 port checks at SS and 3.9 ps at FF. The early clock-to-output
 arcs stand in a second timing group with ``sdf_cond``. OpenSTA takes the
 smaller arc for hold and the larger for setup, as meant, but a reader that
 treats ``sdf_cond`` as a real condition may pick either. There is no
