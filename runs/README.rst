@@ -45,3 +45,19 @@ that decided something.
    * - ``release-1.0.rst``, ``deliverable-checks.txt``
      - the release run from a clean checkout, its figures, and the
        seven-layer setup, routed-GDS and track-use checks on its layout
+   * - ``power-table-1.0.rst``, ``clock-gating-1.0.rst``
+     - power and area by cell group and the clock-gating coverage of
+       release 1.0, from sign-off's power check
+   * - ``extraction-correlation.rst``
+     - why the flow's extraction read 8% more capacitance and hold up to
+       9 ps above sign-off, and the move to sign-off's extractor
+   * - ``handoff-port-timing.rst``
+     - the stand-alone SDC's budgets against the project's, and the GDS
+       written without dates
+   * - ``power-area-1.1.rst``
+     - the trials behind release 1.1's hold repair, clock gates, register
+       sizing and channel straps, failed ones included
+   * - ``release-1.1.rst``, ``power-table-1.1.rst``,
+       ``clock-gating-1.1.rst``, ``hold-on-setup-1.1.rst``
+     - the release 1.1 runs and figures, with the tables by cell group and
+       the hold cells on the worst setup paths
