@@ -193,11 +193,13 @@ period), so the chip's router can use tracks 16 to 31 and nothing else.
 The block is signed off with the reserved tracks empty. It was also timed
 with a wire on every reserved track, both as grounded wires in sign-off's
 timing and with the couplings to the bus wires doubled (a Miller factor of
-2, for a bus that switches against the block wire). On this layout
-``make reserved_timing`` read setup +23.1 ps at SS and hold +4.8 ps at FF
-with grounded wires, and setup +16.8 ps at SS with the couplings doubled,
-against +17.5 ps on the same extraction with the tracks empty (run record
-"Reserved M7 tracks switching against the block").
+2, for a bus that switches against the block wire). On the layout of
+release 1.1 ``make reserved_timing`` read setup +13.4 ps at SS and hold
++2.7 ps at FF with grounded wires, and setup +4.4 ps at SS with the
+couplings doubled, against +4.2 ps on the same extraction with the tracks
+empty. That own check still extracts with the router, which reads setup
+about 10 ps below sign-off's on this layout (run record "Reserved M7 tracks
+switching against the block").
 
 
 Power and bumps
