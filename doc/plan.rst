@@ -1106,3 +1106,212 @@ um2 of standard cells (without taps) beside the 25,281 um2 of macros at 60.6%
 utilization, so the outline derived above stands and is now fixed: a die and
 core of 295.488 x 196.56 um, 58,081.12 um2, at the 3:2 aspect. Later RTL
 changes need a reason from a report, a review or a failing test.
+
+
+Antenna mute (release 1.3)
+--------------------------
+
+Release 1.3 adds the ``ANT_MUTE`` register of the interface specification
+(Registers, Antenna stream) and moves ``ID`` to 0xBF70_0200 + ``N_ANT``. The
+change is made as an ECO on the routed database of release 1.2, which make
+rebuilds unchanged from the frozen sources. The RTL change, the reference
+model and the bench cases stand as patches in ``eco/ant_mute/``, which make
+applies to a copy in ``build/ant_mute/src/``. The layout change is a script on
+the routed database that adds and connects cells found by query, so the
+design is not synthesized or placed again.
+
+RTL change
+~~~~~~~~~~
+
+Each RE must use the mute value of its own symbol, and a symbol can be as
+short as one RE or be cut short by the next ``iq_first`` while earlier REs are
+still in the pipeline. A single "current" and "next" value at the output
+would take the wrong one in that case, so the value travels with every
+transfer, exactly as ``OUT_SHIFT`` does.
+
+.. list-table:: Added registers
+   :header-rows: 1
+
+   * - register
+     - bits
+     - clock
+     - loaded
+   * - ``u_regs.config_ant_mute``
+     - 8
+     - new gate ``u_ant_mute_gate``, enabled by its write or the core reset
+     - write of 0x0005, cleared by ``rst_core_n``
+   * - ``u_apply.ant_mute``
+     - 8
+     - the gated clock of ``u_apply.out_shift``
+     - at each accepted ``iq_first``
+   * - ``u_apply.delay_line[1..4].mute``
+     - 32
+     - ``u_line_gate``
+     - with each transfer, beside ``out_shift``
+   * - ``g_column[a].u_column.{w3,m1,m2,m3,acc}_mute``
+     - 40
+     - the column's stage gates
+     - with each layer, beside ``*_shift``
+
+The output stage loads 0 into ``ant_sample`` when ``acc_mute`` is set. The
+register block decodes 0x0005 for the write and the read, and the read path
+returns ``config_ant_mute`` in bits 7:0. ``ID`` changes in bits 8 and 9.
+
+Where the change goes
+~~~~~~~~~~~~~~~~~~~~~
+
+Each new cell starts at the centroid of the pins that it connects, and is
+legalized with every start cell locked, so it takes the nearest free sites
+and no start cell moves. Release 1.2 fills 32% of the core's free area, and
+the densest rows, beside the output registers at the east edge, still have
+free sites within a few microns.
+
+.. list-table:: Placement of the new cells
+   :header-rows: 1
+
+   * - cells
+     - beside
+   * - ``config_ant_mute``, its gate and decode, read-path gates
+     - ``u_regs.config_out_shift`` and ``u_regs.response_data`` (x 14 to 28 um)
+   * - ``u_apply.ant_mute``
+     - ``u_apply.out_shift``
+   * - ``delay_line[k].mute``
+     - ``delay_line[k].out_shift`` of the same stage
+   * - column mute registers
+     - the column's shift registers of the same stage
+   * - output-stage gates
+     - the column's ``ant_sample`` registers (x 288 to 292 um)
+
+Clocks, scan and reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every new flip-flop takes its clock from the leaf net that already clocks
+its neighbour of the same stage (the ``*_shift`` or ``out_shift`` bit), so no
+tree is built or changed above the leaves. The one new clock gate,
+``u_ant_mute_gate``, takes the leaf of ``u_out_shift_gate`` and drives its
+eight registers directly. A flip-flop adds about 0.5 fF to a leaf that drives
+10 to 30 sinks, well under a picosecond of arrival. The clock spread of
+release 1.2 comes from row 0 pair 0's read-address registers (about 20 ps
+early) and MAC column 4's first multiplier stage (about 16 ps late). Column
+4's ``m1_mute`` therefore goes on another leaf of that stage's gate when the
+neighbour's leaf is the late one, and the spread is checked on the first
+placed trial.
+
+Every new flip-flop is a scan flip-flop (``SDFHx1``) and enters an existing
+chain of its clock domain just ahead of the nearest flip-flop on its own
+clock net, so the scan path has no skew. Among neighbours at equal distance
+the shortest chain is taken, to keep the 14 ``clk_core`` chains within 10% of
+each other. Its scan enable is its neighbour's. The new clock gate's test
+enable is ``scan_en``, like every other gate.
+
+Only ``config_ant_mute`` has a reset, which it takes as the other
+configuration registers do: the gate opens on ``core_reset`` and the data
+input is 0 while it is set. The pipeline bits have no reset, like the
+``*_shift`` bits that they travel with, because ``ant_valid`` is cleared by
+the reset and ``ant_data`` is undefined without it.
+
+Timing
+~~~~~~
+
+The flow's timing of release 1.2 on sign-off's extraction gives these slacks
+at SS:
+
+.. list-table:: Slack of the paths that the change touches (release 1.2)
+   :header-rows: 1
+
+   * - endpoints
+     - setup (ps)
+     - hold at FF (ps)
+   * - ``ant_sample`` data inputs
+     - 16.0
+     - 32.0
+   * - ``ant_data`` ports
+     - 21.9
+     -
+   * - ``response_data`` bits 0 to 9
+     - 23.8 to 62.2
+     - 63.1 to 84.5
+   * - ``u_apply.out_shift``
+     - 505.0
+     - 23.7
+
+A gate in front of the ``ant_sample`` data inputs would cost 15 to 20 ps and
+miss the +10 ps target, so the mute enters through the registers' scan
+multiplexer instead. For each column the scan enable of its 32 output
+registers becomes ``scan_en`` OR ``acc_mute`` (one OR gate), and each scan input
+becomes the previous chain bit AND ``scan_en``. In functional mode a muted RE
+therefore loads the scan input, which is 0. In shift mode the enable is 1 and
+the scan input is the chain. The data input, the output path and the port
+timing stay as routed. The new enable path starts at ``acc_mute``, which is
+loaded a cycle ahead of the output register, and passes two gates, so it has
+most of a cycle.
+
+The read path takes the mute term and the two ``ID`` bits at the last gate
+ahead of each ``response_data`` input. Where that gate is an inverter, it is
+replaced by a two-input NAND or NOR (about 5 ps more); elsewhere a two-input
+gate is added (15 to 20 ps). Bits 4, 6 and 8 have 24 to 28 ps, so any path
+that falls under 12 ps after the change has its cells taken back to a lower
+threshold voltage, which keeps their footprints and wires. The decode starts
+at registers that settle a cycle before ``response_data`` is loaded.
+
+The pipeline bits are register to register through an inverter, since the
+scan flip-flops have only an inverted output. Paths between two stage gates
+can see up to 30 ps of skew at FF, so hold is repaired on the new paths
+alone, with every start cell and net held unchanged.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Targets of release 1.3 and what the change should give
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - expected
+     - target
+   * - cells added
+     -
+     - about 490 (88 flip-flops, 1 gate, 88 inverters, 264 output-stage
+       gates, about 50 in the register block and repairs)
+     - recorded
+   * - cells removed
+     -
+     - up to 10 inverters in the read path, each replaced
+     - replaced cells only
+   * - cells moved
+     -
+     - 0
+     - 1,175
+   * - nets rerouted
+     -
+     - about 1,000 of 66,224 (1.5%)
+     - 3,311 (5%)
+   * - cell area (um2)
+     - 9,367.9
+     - about 9,433 (flip-flops 32, gates 33)
+     - 9,480
+   * - power on the workload (mW)
+     - 154.9
+     - about 155.4 (72 flip-flops clocked with the stream)
+     - 156.4
+   * - setup at SS (ps)
+     - +13.4
+     - +12 or more
+     - +10
+   * - hold cells
+     - 453
+     - under 500
+     - 1,000
+   * - ``clk_core`` skew at SS (ps)
+     - 35.5
+     - 35.5
+     - 35.5
+   * - overflowed edges
+     - 3
+     - 3
+     - 3
+
+The frozen part of the sign-off configuration keeps ports, pin shapes and
+order, and the outline. Placement is not frozen, because the new cells need
+sites and the removed read-path inverters count as changes; the figures
+above bound it instead.
