@@ -234,3 +234,142 @@ is a fault in the plan that the project found in its own work.
        it.
      - Bench runs that set the latency limit to ``9 + LAYERS``, at eight
        layers and fewer, and the workload run's ``FIGURE latency_cycles``.
+
+
+Release 1.3: antenna mute ECO
+-----------------------------
+
+The change request for ``ANT_MUTE`` was reviewed once before it was filed
+(E1 to E5, fixed in the request), and the ECO's plan (Antenna mute, release
+1.3, in the implementation plan) was reviewed once from the specification and
+the plan alone (M1 to M8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The bench could not pass unchanged on the patched RTL. The
+       ``registers`` case reads ``ID`` and expects 0xBF70_0108, and writes
+       0x5A5A5A5A to 0x0005 as an unused address and expects 0 back.
+     - high
+     - The locked bench stays. The patched copy's cases are generated from the
+       patched model and differ in those lines alone.
+     - ``make ant_mute_cases``, which allows differences in the four
+       register and reset cases only at accesses to 0x0000 and 0x0005 and
+       was seen to fail on a case with one other line changed; sign-off's
+       bench on the patched RTL and the ECO's netlist.
+   * - E2
+     - A thirteenth bench run would fail sign-off's design check, and the
+       ``workload`` run cannot be both unmuted (power) and muted (rate).
+     - high
+     - The mute traffic is folded into the existing twelve runs;
+       ``workload`` stays unmuted and muted sustained traffic goes into
+       ``rate``.
+     - Sign-off's design and bench checks on the ECO's configuration.
+   * - E3
+     - The ECO configuration's record check fails on a clean checkout until
+       ``runs/signoff.csv`` has its rows, and ``--release`` cannot record.
+     - high
+     - Record the configuration on the ECO's layout first, commit the file,
+       then run ``make signoff`` and ``--release`` from a clean checkout.
+     - The release runs in that order, in the release record.
+   * - E4
+     - A missed target listed in ``signoff/pending`` makes sign-off OPEN,
+       not PASS, yet could have been called a release.
+     - high
+     - A release goes on from the best database only after three
+       different, well-founded attempts, and the README then says that it
+       is not signed off.
+     - The release record and the README verdict.
+   * - E5
+     - With only lock, design and bench of the ECO's configuration in CI, a
+       mute gate with a surviving mutant or coverage under 90% could land,
+       and the shipped netlist would never be proved in CI.
+     - high
+     - CI runs the ECO configuration's lock, design, bench, coverage and
+       mutants, the ECO stage and the equivalence proof of its netlist.
+     - ``make ci`` (``ant_mute_ci``), with its time in the run table.
+   * - M1
+     - The plan's Ports section put only a buffer between each ``ant_data``
+       pin and its register. Read so, a register that captures 0 drives
+       its pin to 1, and a muted antenna would send 0xFFFF_FFFF.
+     - high
+     - The output registers drive their pins through the inverter behind
+       their inverted output and a buffer, so a captured 0 reads 0; the
+       Ports section now says so. The ECO script counts the inverters
+       between each of the 256 registers and its pin and stops on an even
+       count.
+     - The ECO script's inverter count, seen to stop when one output's
+       inverter was made a buffer; sign-off's ``equiv`` and ``rtl`` and the
+       bench on the ECO's netlist.
+   * - M2
+     - "Takes the leaf of ``u_out_shift_gate``" read as the gated clock of
+       ``config_out_shift``, on which ``ANT_MUTE`` could only be written
+       during reset; a gate driving its registers with no buffer also
+       clocks them earlier than their neighbours.
+     - high
+     - The new gate takes the ungated net that feeds ``u_out_shift_gate``;
+       the plan says so and gives the registers' earlier arrival.
+     - Sign-off's ``equiv`` and ``rtl``, the bench's read-back of
+       ``ANT_MUTE`` on the ECO's netlist, and the clock report of the ECO's
+       layout.
+   * - M3
+     - The plan named no check that the hand-made netlist does what the
+       patched RTL does; with M1 and M2 present, every check it named
+       passes.
+     - medium
+     - The plan's Checks part: the flow's equivalence run, sign-off's
+       ``equiv`` and ``rtl``, and the bench with the mute cases on both
+       netlists.
+     - Those runs, in the ECO's run record.
+   * - M4
+     - The skew target (35.5 ps at SS) has no margin, and a new flip-flop
+       on the late leaf of column 4's first multiplier stage, with its
+       wire, could become the latest sink.
+     - medium
+     - Every new flip-flop sits beside its neighbour on the neighbour's
+       leaf; the spread is measured on the first trial, and a miss stands
+       in ``signoff/pending``.
+     - Sign-off's clock checks and the clock report of the ECO's layout.
+   * - M5
+     - The stitching rule had no neighbour for the ``config_ant_mute`` bits,
+       nothing held the chains within 10%, and each inserted inverting
+       flip-flop changes a chain's length and parity.
+     - low
+     - Each new register goes ahead of its named neighbour, the
+       ``config_ant_mute`` bits ahead of ``config_out_shift``; the chains
+       end at 721 to 753 flip-flops; the ECO writes the chain record
+       again.
+     - The scan shift simulation of the ECO's layout, and sign-off's
+       timing in the shift mode.
+   * - M6
+     - At ``N_ANT`` = 4 an 8-bit register would read back 0xFF after a
+       write of 0xFF, where the specification gives 0x0F.
+     - low
+     - The RTL sizes the register and the pipeline by ``N_ANT`` and
+       zero-extends on read; the layout is at ``N_ANT`` = 8.
+     - The model's unit tests of the unused bits; the bench reads back
+       0xFF after a write of 0xFFFFFFFF at ``N_ANT`` = 8 only.
+   * - M7
+     - The interface specification still gave ``ID`` as 0xBF70_0100 +
+       ``N_ANT`` and 0x0005 as unused, and its sampling and refusal
+       sentences left ``ANT_MUTE`` out.
+     - low
+     - The interface specification describes ``ANT_MUTE`` in Layer IQ
+       stream, Antenna stream, Registers and Resets.
+     - The bench cases, which the model generates from it.
+   * - M8
+     - Three figures outside the ECO disagreed with the built block: the
+       macro and region table (a 43.2 um west region, where the floorplan
+       builds 32.4 um), the scan ports of chains 7 to 13 (given at the
+       east), and the read-setup sum (-356 for -345.6).
+     - low
+     - The tables and the sum follow the built floorplan of release 1.2.
+     - The floorplan check in CI, which holds the placed design to the
+       floorplan settings.

@@ -214,13 +214,14 @@ stand back to back. The macro field is therefore
 9 x 16.72 + 4 x 12.0 = 198.48 um wide, and the remaining
 295.488 - 198.48 = 97.008 um go to the west and east regions.
 
-We split the remainder about 4:5. The east region holds the eight MAC
-columns, which we estimate at 40% of the cells. The west region holds the
-ingress FIFO, decompressor, expander, apply control and registers, about
-30%. The channels take about 20% and the clock tree and repair the rest.
-With the west region at 43.2 um (25 x 1.728) and the east at 53.808 um, both
-regions come out near 35% cell density
-(2,850 / (43.2 x 196.56) = 34% and 3,800 / (53.808 x 196.56) = 36%).
+The east region holds the eight MAC columns, which we estimate at 40% of
+the cells. The west region holds the ingress FIFO, decompressor, expander,
+apply control and registers, about 30%. The channels take about 20% and the
+clock tree and repair the rest. The floorplan gives the west region 32.4 um
+and the east 64.28 um, so the west runs near 45% cell density and the east
+near 30% (2,850 / (32.4 x 196.56) and 3,800 / (64.28 x 196.56)). The east
+keeps the room because its columns carry the widest buses and the output
+registers stand along its edge.
 
 .. list-table:: Regions at ``C`` = 9,500 um2 (um, origin at the south-west corner)
    :header-rows: 1
@@ -230,28 +231,28 @@ regions come out near 35% cell density
      - y
      - contents
    * - west region
-     - 0 to 43.2
+     - 0 to 32.4
      - 0 to 196.56
      - ingress, decompressor, expander, apply control, register block
    * - north macro row
-     - 43.2 to 241.68
+     - 32.4 to 231.208
      - 112.56 to 196.56
      - BT0 and the eight half-0 bank macros
    * - central channel
-     - 43.2 to 241.68
+     - 32.4 to 231.208
      - 84.024 to 112.56
      - layer-sample delay line, write bus, bank addresses, clock root and
        trunks
    * - south macro row
-     - 43.2 to 241.68
+     - 32.4 to 231.208
      - 0.024 to 84.024
      - BT1 and the eight half-1 bank macros
    * - pair channels g0 to g3
-     - 76.64 to 88.64, 122.08 to 134.08, 167.52 to 179.52, 212.96 to 224.96
+     - 65.914 to 77.922, 111.436 to 123.444, 156.958 to 168.966, 202.48 to 214.488
      - each row
      - slot select, W1, address and write registers, hold buffers
    * - east region
-     - 241.68 to 295.488
+     - 231.208 to 295.488
      - 0 to 196.56
      - W2 at the row ends, MAC columns in bands of 24.57 um
 
@@ -264,47 +265,47 @@ regions come out near 35% cell density
      - south
      - pins face
    * - BT0, BT1
-     - 43.20
+     - 32.40
      - R0
      - MX
      - west region
    * - g0 slot 0
-     - 59.92
+     - 49.194
      - MY
      - R180
      - pair channel g0
    * - g0 slot 1
-     - 88.64
+     - 77.922
      - R0
      - MX
      - pair channel g0
    * - g1 slot 0
-     - 105.36
+     - 94.716
      - MY
      - R180
      - pair channel g1
    * - g1 slot 1
-     - 134.08
+     - 123.444
      - R0
      - MX
      - pair channel g1
    * - g2 slot 0
-     - 150.80
+     - 140.238
      - MY
      - R180
      - pair channel g2
    * - g2 slot 1
-     - 179.52
+     - 168.966
      - R0
      - MX
      - pair channel g2
    * - g3 slot 0
-     - 196.24
+     - 185.76
      - MY
      - R180
      - pair channel g3
    * - g3 slot 1
-     - 224.96
+     - 214.488
      - R0
      - MX
      - pair channel g3
@@ -371,9 +372,9 @@ Pins and keep-outs
      - M4
      - antenna ``a`` in the ``a``-th band of 24.57 um from the north,
        ``ant_first`` and ``ant_valid`` at the middle
-   * - south, x < 43.2
+   * - south, x < 32.4
      - ``reg_*``, ``clk_fh``, ``clk_reg``, the three resets, ``scan_en``,
-       the scan ports of all 16 chains (x = 2.0 to 20.4 um)
+       the scan ports of all 16 chains (x = 2.0 to 22.8 um)
      - 121
      - M3
      - west of the south row
@@ -591,8 +592,8 @@ port register may lie from the mean and 15 ps for the 5% derate on about
      - under 0.2 ns
 
 The ``iq_*`` inputs and ``iq_ready`` are registered, and ``ant_*`` leave
-from the round-and-saturate registers, with nothing but a buffer between pin
-and register. These registers stand within 10 um of their pins. The
+from the round-and-saturate registers, with an inverter behind the
+register's inverted output and a buffer between it and the pin. These registers stand within 10 um of their pins. The
 ``sec_*`` and ``reg_*`` budgets are wide, but their registers also stand at
 the edge, so that the paths do not depend on placement.
 
@@ -831,7 +832,7 @@ arrival, so each bound gives away ``d`` = 30 ps.
      - setup at SS
      - none
      - ``rd_out`` 239.8, slot select 39.7, W1 setup 32.6, uncertainty 21.3,
-       ``d``, less the period, gives -356
+       ``d``, less the period, gives -345.6
 
 Write hold binds below at FF. Read hold binds above at both corners, and at
 SS most of all, because the macro's clock-to-output does not grow with the
@@ -1025,7 +1026,7 @@ invert). There are 16 chains, each on one clock.
    * - 7 to 13
      - ``clk_core``
      - about 1,070
-     - south edge, east
+     - south edge, west
    * - 14
      - ``clk_fh``
      - about 1,100
@@ -1037,8 +1038,9 @@ invert). There are 16 chains, each on one clock.
 
 The 14 ``clk_core`` chains are balanced within 10%. Chains are stitched by
 location after the first global placement, the west half into chains 0 to 6
-and the east half into 7 to 13, so that each chain runs near its own scan
-ports. No chain ends on the first stage of a synchronizer. At 100 MHz the
+and the east half into 7 to 13. Every scan port sits at the south edge of
+the west region, beside the ``scan_en`` and reset pins, so chains 7 to 13
+start and end with a run across the die. No chain ends on the first stage of a synchronizer. At 100 MHz the
 longest chain shifts in about 11 us.
 
 
@@ -1155,7 +1157,9 @@ transfer, exactly as ``OUT_SHIFT`` does.
 
 The output stage loads 0 into ``ant_sample`` when ``acc_mute`` is set. The
 register block decodes 0x0005 for the write and the read, and the read path
-returns ``config_ant_mute`` in bits 7:0. ``ID`` changes in bits 8 and 9.
+returns ``config_ant_mute`` in bits ``N_ANT``-1:0. ``ID`` changes in bits 8
+and 9. The RTL sizes every mute field by ``N_ANT``; the layout is built at
+``N_ANT`` = 8.
 
 Where the change goes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1188,8 +1192,10 @@ Clocks, scan and reset
 Every new flip-flop takes its clock from the leaf net that already clocks
 its neighbour of the same stage (the ``*_shift`` or ``out_shift`` bit), so no
 tree is built or changed above the leaves. The one new clock gate,
-``u_ant_mute_gate``, takes the leaf of ``u_out_shift_gate`` and drives its
-eight registers directly. A flip-flop adds about 0.5 fF to a leaf that drives
+``u_ant_mute_gate``, takes the ungated clock net that feeds
+``u_out_shift_gate`` and drives its eight registers directly, without the
+root buffer that the tree builder put behind the other gates, so those
+registers are clocked one buffer earlier than their neighbours. A flip-flop adds about 0.5 fF to a leaf that drives
 10 to 30 sinks, well under a picosecond of arrival. The clock spread of
 release 1.2 comes from row 0 pair 0's read-address registers (about 20 ps
 early) and MAC column 4's first multiplier stage (about 16 ps late). Column
@@ -1198,11 +1204,15 @@ neighbour's leaf is the late one, and the spread is checked on the first
 placed trial.
 
 Every new flip-flop is a scan flip-flop (``SDFHx1``) and enters an existing
-chain of its clock domain just ahead of the nearest flip-flop on its own
-clock net, so the scan path has no skew. Among neighbours at equal distance
-the shortest chain is taken, to keep the 14 ``clk_core`` chains within 10% of
-each other. Its scan enable is its neighbour's. The new clock gate's test
-enable is ``scan_en``, like every other gate.
+chain of its clock domain just ahead of its neighbour, with the neighbour's
+scan enable. Where the two share a clock net the scan path has no skew. The
+``config_ant_mute`` bits sit ahead of ``config_out_shift`` bits, which are
+clocked behind another gate, so their shift paths are timed in the shift
+mode like any other. The 88 registers spread over the chains of their
+neighbours, which leaves the 14 ``clk_core`` chains at 721 to 753 flip-flops,
+within 10% of each other. The ECO writes the chain record again, which the
+scan shift simulation reads for each chain's length. The new clock gate's
+test enable is ``scan_en``, like every other gate.
 
 Only ``config_ant_mute`` has a reset, which it takes as the other
 configuration registers do: the gate opens on ``core_reset`` and the data
@@ -1237,7 +1247,10 @@ at SS:
 
 A gate in front of the ``ant_sample`` data inputs would cost 15 to 20 ps and
 miss the +10 ps target, so the mute enters through the registers' scan
-multiplexer instead. For each column the scan enable of its 32 output
+multiplexer instead. Each output register drives its pin through the
+inverter behind its inverted output and a buffer, so a captured 0 reads 0 at
+the pin. The ECO script counts the inverters on each of the 256 paths and
+stops if one has an even number. For each column the scan enable of its 32 output
 registers becomes ``scan_en`` OR ``acc_mute`` (one OR gate), and each scan input
 becomes the previous chain bit AND ``scan_en``. In functional mode a muted RE
 therefore loads the scan input, which is 0. In shift mode the enable is 1 and
@@ -1246,13 +1259,15 @@ timing stay as routed. The new enable path starts at ``acc_mute``, which is
 loaded a cycle ahead of the output register, and passes two gates, so it has
 most of a cycle.
 
-The read path takes the mute term and the two ``ID`` bits at the last gate
-ahead of each ``response_data`` input. Where that gate is an inverter, it is
-replaced by a two-input NAND or NOR (about 5 ps more); elsewhere a two-input
-gate is added (15 to 20 ps). Bits 4, 6 and 8 have 24 to 28 ps, so any path
-that falls under 12 ps after the change has its cells taken back to a lower
-threshold voltage, which keeps their footprints and wires. The decode starts
-at registers that settle a cycle before ``response_data`` is loaded.
+The read path takes the new values through the scan multiplexer of
+``response_data`` in the same way, because a gate ahead of its data inputs
+took bits 4, 6 and 8 below the target in the first trial. A read of 0x0005
+enables the scan input of bits 7 to 0, which then carries
+``config_ant_mute``, and a read of ``ID`` does the same for bits 8 (0) and 9
+(1). The decode starts at registers that settle a cycle before
+``response_data`` is loaded, and each of them gets a single buffer beside it
+as its only new load, so the paths that it already drives keep their
+timing.
 
 The pipeline bits are register to register through an inverter, since the
 scan flip-flops have only an inverted output. Paths between two stage gates
@@ -1310,6 +1325,15 @@ Expected figures
      - 3
      - 3
      - 3
+
+Checks
+~~~~~~
+
+The ECO's netlist is proved equal to the patched RTL by the flow's own
+equivalence run and by sign-off's ``equiv`` (against the patched RTL as
+synthesized) and ``rtl`` checks. Sign-off also runs the bench, with the mute
+cases, on both netlists. The scan shift simulation and the four-state reset
+run, which watches ``ANT_MUTE`` too, run on the ECO's layout and patched RTL.
 
 The frozen part of the sign-off configuration keeps ports, pin shapes and
 order, and the outline. Placement is not frozen, because the new cells need
