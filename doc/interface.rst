@@ -172,10 +172,11 @@ The position counters (layer, subcarrier, PRB, bundle) restart at every
 REs past the end of the band (PRB ``NUM_PRB`` and beyond, before the next
 ``iq_first``) are computed with the weights of the band's last bundle.
 
-``LAYERS``, ``NUM_PRB``, ``BUNDLE_PRB`` and ``OUT_SHIFT`` are sampled by the
-IQ path at each ``iq_first``, so a register write takes effect on the IQ
-stream at the next symbol. Before the first ``iq_first`` after a reset the
-reset values apply.
+``LAYERS``, ``NUM_PRB``, ``BUNDLE_PRB``, ``OUT_SHIFT`` and, from release 1.3,
+``ANT_MUTE`` are sampled by the IQ path at each ``iq_first``, so a register
+write takes effect on the IQ stream at the next symbol, and every RE of a
+symbol uses one value of each. Before the first ``iq_first`` after
+``rst_core_n`` the reset values apply.
 
 After ``rst_core_n`` the IQ path discards every transfer up to the first
 ``iq_first``.
@@ -207,6 +208,13 @@ Latency is counted from the clock edge that accepts an RE's layer-0
 transfer to the edge at which ``ant_valid`` goes high for it. Without gaps it
 is exactly ``9 + LAYERS`` cycles (17 at eight layers), within the
 specification's bound of 21. A gap adds its length.
+
+From release 1.3 antennas can be muted through ``ANT_MUTE``. When the
+symbol of an RE was sampled with bit ``a`` set, antenna ``a``'s 32 bits of
+``ant_data`` (I and Q) are exactly 0 in that RE's ``ant_valid`` cycle.
+``ant_valid``, ``ant_first``, the latency and the other antennas are the
+same as without the mute. For example, with ``ANT_MUTE`` at 0x81 antennas 0
+and 7 send zeros and antennas 1 to 6 their usual samples.
 
 Sections
 --------
@@ -376,7 +384,8 @@ holds the read data in that cycle (0 for a write). An access takes about six
    * - 0x0000
      - ``ID``
      - read
-     - 0xBF70_0100 + ``N_ANT``
+     - 0xBF70_0200 + ``N_ANT`` from release 1.3, 0xBF70_0100 + ``N_ANT``
+       before
      - block identifier, version and ``N_ANT``
    * - 0x0001
      - ``LAYERS``
@@ -398,6 +407,11 @@ holds the read data in that cycle (0 for a write). An access takes about six
      - read, write 1 to clear
      - 0
      - bit 0: a configuration write was refused
+   * - 0x0005
+     - ``ANT_MUTE``
+     - read, write
+     - 0
+     - from release 1.3, bit ``a`` mutes antenna ``a``, bits ``N_ANT-1`` to 0
    * - 0x0008
      - ``LATE_COUNT``
      - read, write clears
@@ -430,7 +444,9 @@ acknowledged like any other.
 A write to ``LAYERS`` outside 1 to 8, or to ``BAND`` with ``NUM_PRB`` outside
 1 to 273, ``BUNDLE_PRB`` outside 1 to 16 or more than 128 bundles
 (``ceil(NUM_PRB / BUNDLE_PRB)``), is refused: the register keeps its value
-and ``STATUS`` bit 0 is set. ``OUT_SHIFT`` takes any value.
+and ``STATUS`` bit 0 is set. ``OUT_SHIFT`` and ``ANT_MUTE`` take any value,
+and the bits of ``ANT_MUTE`` at and above ``N_ANT`` read as 0. Software can
+tell from the version in ``ID`` whether ``ANT_MUTE`` is present.
 
 A counter that is written and counts in the same cycle reads 0 afterwards.
 
@@ -455,17 +471,18 @@ blocked ports are ready again by then.
      - keeps
      - ports held
    * - ``rst_core_n``
-     - registers and counters, slot states, the IQ and antenna pipelines, the
+     - registers and counters (``ANT_MUTE`` among them from release 1.3),
+       slot states, the IQ and antenna pipelines, the
        section in the expander, the core side of both crossings
      - SRAM contents
      - ``iq_ready``, ``sec_tready`` and ``reg_ack`` low
    * - ``rst_fh_n``
      - the fronthaul side of the section crossing and the section in flight
-     - everything in the core domain
+     - everything in the core domain, ``ANT_MUTE`` included
      - ``sec_tready`` low
    * - ``rst_reg_n``
      - the register side of the register crossing and the access in flight
-     - everything in the core domain
+     - everything in the core domain, ``ANT_MUTE`` included
      - ``reg_ack`` low
 
 No port accepts a transfer while the logic behind it is in reset. The two
