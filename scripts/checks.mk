@@ -12,6 +12,7 @@ LAYOUT_DEF := $(firstword $(wildcard $(LAYOUT_DIR)/final.def) $(LAYOUT_DIR)/6_de
 SCAN_INPUT ?= $(LAYOUT_DEF)
 SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
 XCHECK_RTL ?= $(RTL_FILES)
+XCHECK_BENCH ?= scripts/xcheck.sv
 CELLS_INPUT ?= $(LAYOUT_DEF)
 GDS_INPUT ?= $(LAYOUT_DIR)/final.gds
 TRACK_INPUT ?= $(LAYOUT_DEF)
@@ -23,7 +24,7 @@ scan_shift: ## shift a pattern through every scan chain of SCAN_INPUT (DEF or ne
 	    scripts/scan_shift.sh $(SCAN_INPUT) $(SCAN_CHAINS)
 
 xcheck: ## no control output unknown after reset, four-state RTL run
-	SIM="$(SIM)" OUT=$(OWN_CHECKS)/xcheck scripts/xcheck.sh $(XCHECK_RTL)
+	SIM="$(SIM)" OUT=$(OWN_CHECKS)/xcheck XCHECK_BENCH=$(XCHECK_BENCH) scripts/xcheck.sh $(XCHECK_RTL)
 
 check_cells: ## SLVT share of the standard cells in CELLS_INPUT
 	$(PYTHON) scripts/check_cells.py $(CELLS_INPUT)

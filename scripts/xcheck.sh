@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Four-state reset run of the RTL in the simulator
-# usage: scripts/xcheck.sh RTL_FILE..., with SIM and OUT set
+# usage: scripts/xcheck.sh RTL_FILE..., with SIM and OUT set (XCHECK_BENCH replaces the bench)
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -16,7 +16,7 @@ fail() {
 mkdir -p "$out"
 
 files=()
-for file in scripts/xcheck.sv "$@" tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv; do
+for file in "${XCHECK_BENCH:-scripts/xcheck.sv}" "$@" tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv; do
     case $file in
         /*) ;;
         *) file=$root/$file ;;
