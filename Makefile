@@ -33,6 +33,7 @@ include scripts/handoff.mk
 include scripts/pictures.mk
 include scripts/power.mk
 include scripts/paths.mk
+include scripts/ant_mute.mk
 
 .PHONY: help platform synth
 
@@ -89,7 +90,7 @@ layout_checks: gds ## sign-off's layout and timing checks on the routed design
 equiv_routed: gds ## prove the routed netlist equal to the RTL
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/final.v
 
-ci: model cases function gds early check_floorplan equiv_routed layout_checks sram_clocks ## what continuous integration runs
+ci: model cases function gds early check_floorplan equiv_routed layout_checks sram_clocks ant_mute_ci ## what continuous integration runs
 
 # power sources for sign-off's IR check, from the final layout's M7 straps
 bumps: finish ## regenerate signoff/bumps.toml from the final DEF
@@ -97,16 +98,27 @@ bumps: finish ## regenerate signoff/bumps.toml from the final DEF
 
 # sign-off's timing of a copy with grounded wires on every reserved M7 track, and
 # the own check of setup with those wires switching against the block
-reserved_timing: finish ## time the routed block with the chip's reserved M7 tracks filled
-	mkdir -p $(BUILD)/reserved
-	python3 scripts/fill_reserved_tracks.py $(LAYOUT_DIR)/final.def $(BUILD)/reserved/filled.def
-	signoff run signoff/bfw.toml --only slack -D layout_def=$(BUILD)/reserved/filled.def --out $(BUILD)/signoff_reserved
-	python3 scripts/fill_reserved_tracks.py --own-nets $(LAYOUT_DIR)/final.def $(BUILD)/reserved/filled_nets.def
+SIGNOFF_CONFIG ?= signoff/bfw.toml
+RESERVED_DIR ?= $(BUILD)/reserved
+RESERVED_OUT ?= $(BUILD)/signoff_reserved
+
+reserved_timing: finish reserved_timing_run ## time the routed block with the chip's reserved M7 tracks filled
+
+reserved_timing_run:
+	mkdir -p $(RESERVED_DIR)
+	python3 scripts/fill_reserved_tracks.py $(LAYOUT_DIR)/final.def $(RESERVED_DIR)/filled.def
+	signoff run $(SIGNOFF_CONFIG) --only slack -D layout_def=$(RESERVED_DIR)/filled.def --out $(RESERVED_OUT)
+	python3 scripts/fill_reserved_tracks.py --own-nets $(LAYOUT_DIR)/final.def $(RESERVED_DIR)/filled_nets.def
 	python3 scripts/reserved_coupling.py --pnr "$(PNR)" --openroad "$(OPENROAD)" --platform $(PLATFORM_DIR) --sdc $(SDC_FUNC) \
-	    --routed $(LAYOUT_DIR)/final.def --filled $(BUILD)/reserved/filled_nets.def --out $(BUILD)/reserved/coupling \
+	    --routed $(LAYOUT_DIR)/final.def --filled $(RESERVED_DIR)/filled_nets.def --out $(RESERVED_DIR)/coupling \
 	    --factor $(or $(MILLER_FACTOR),2)
 
-# whole sign-off, outside CI
-.PHONY: signoff bumps reserved_timing
-signoff: gds handoff ## every stage to GDS, the hand-off views, the whole sign-off run, the reserved-track timing and the own checks
-	signoff run signoff/bfw.toml; status=$$?; $(MAKE) reserved_timing own_checks && exit $$status
+# whole sign-off, outside CI: release 1.2's layout and release 1.3's ECO on it
+.PHONY: signoff bumps reserved_timing reserved_timing_run
+signoff: gds handoff ant_mute ant_mute_synth ant_mute_handoff ## both layouts, their hand-off views, both sign-off runs, reserved-track timing and own checks
+	status=0; \
+	signoff run signoff/bfw.toml || status=1; \
+	$(MAKE) reserved_timing own_checks || status=1; \
+	signoff run signoff/bfw_mute.toml || status=1; \
+	$(MAKE) ant_mute_reserved_timing ant_mute_own_checks ant_mute_equiv || status=1; \
+	exit $$status
