@@ -99,8 +99,9 @@ ant_mute_own_checks: ant_mute_scan_shift ant_mute_xcheck ant_mute_check_cells an
 # hand-off views and reserved-track timing of the ECO's layout
 .PHONY: ant_mute_handoff ant_mute_reserved_timing ant_mute_function ant_mute_layout_checks ant_mute_ci
 
-ant_mute_handoff: ant_mute ## hand-off views of the ECO in build/ant_mute/handoff, read back
+ant_mute_handoff: ant_mute handoff ## hand-off views of the ECO in build/ant_mute/handoff, read back, pins held to release 1.2's
 	@$(MAKE) --no-print-directory handoff LAYOUT_DIR=$(ANT_MUTE_LAYOUT) HANDOFF_DIR=$(ANT_MUTE_DIR)/handoff
+	python3 scripts/compare_lef_pins.py $(HANDOFF_DIR)/bfw.lef $(ANT_MUTE_DIR)/handoff/bfw.lef
 
 ant_mute_reserved_timing: ant_mute ## the ECO timed with the chip's reserved M7 tracks filled
 	@$(MAKE) --no-print-directory reserved_timing_run LAYOUT_DIR=$(ANT_MUTE_LAYOUT) SIGNOFF_CONFIG=signoff/bfw_mute.toml \
