@@ -90,7 +90,9 @@ layout_checks: gds ## sign-off's layout and timing checks on the routed design
 equiv_routed: gds ## prove the routed netlist equal to the RTL
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/final.v
 
-ci: model cases function gds early check_floorplan equiv_routed layout_checks sram_clocks ant_mute_ci ## what continuous integration runs
+# The layout checks run on the ECO's layout, which holds all of release 1.2's
+# and is the block that ships.
+ci: model cases function gds early check_floorplan equiv_routed sram_clocks ant_mute_ci ## what continuous integration runs
 
 # power sources for sign-off's IR check, from the final layout's M7 straps
 bumps: finish ## regenerate signoff/bumps.toml from the final DEF

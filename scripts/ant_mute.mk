@@ -114,4 +114,4 @@ ant_mute_function: ant_mute_sources platform ## sign-off's source checks of the 
 ant_mute_layout_checks: ant_mute ant_mute_synth ## sign-off's layout and timing checks on the ECO's layout
 	signoff run signoff/bfw_mute.toml --only $(SIGNOFF_LAYOUT) --out $(BUILD)/signoff_mute_layout
 
-ant_mute_ci: ant_mute_cases ant_mute_function ant_mute_equiv ant_mute_layout_checks ## what CI runs of the ECO
+ant_mute_ci: ant_mute_cases ant_mute_function ant_mute_equiv ant_mute_layout_checks ant_mute_sram_clocks ## what CI runs of the ECO

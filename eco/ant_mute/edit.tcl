@@ -256,8 +256,10 @@ for {set antenna 0} {$antenna < 8} {incr antenna} {
 # scan input is the chain's bit while scan_en is high and the new value
 # while it is low. The data inputs keep their routed paths.
 set first [register u_regs.response_data\[0\]]
-set read_scan_enable [pin_net $first SE]
 set read_anchor [inst_center $first]
+# one buffer takes the scan enable to the new gates, whose thirteen inputs
+# would take its leaf net over the slew limit
+set read_scan_enable [gate BUFx4f_ASAP7_75t_R tap_scan_enable $read_anchor [list A [pin_net $first SE]] Y]
 set scan_enable_n [inverter read_scan_enable_n $read_anchor $read_scan_enable]
 set mute_enable [gate OR2x2_ASAP7_75t_R read_mute_se $read_anchor [list A $read_scan_enable B $read_mute] Y]
 set id_enable [gate OR2x2_ASAP7_75t_R read_id_se $read_anchor [list A $read_scan_enable B $read_id] Y]

@@ -113,9 +113,66 @@ if {$hold_worst < $eco_hold_floor} {
     save_stage 3_repair
     extract_wires 3_repair
     report_change "after hold repair"
-} else {
-    save_stage 3_repair
 }
+
+# Clock spread
+#
+# The change's wires, and the router's moves around them, shift the latest
+# register clock by a few tenths of a picosecond, which is as much as the
+# spread of release 1.2 leaves. The earliest leaf of clk_core, the read-gate
+# registers of row 0 pair 0, comes 3 ps ahead of the next one and its
+# launches have about 40 ps to spare, so its driver takes the next higher
+# threshold voltage, which keeps its footprint and wires, as long as those
+# launches keep the ECO's setup margin.
+proc leaf_arrivals {} {
+    set first {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
+        if {[lsearch [get_name [get_property $pin clocks]] clk_core] < 0} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        set net [get_full_name [get_nets -of_objects $pin]]
+        if {![dict exists $first $net] || [dict get $first $net] > $arrival} {
+            dict set first $net $arrival
+        }
+    }
+    set leaves {}
+    dict for {net arrival} $first {
+        lappend leaves [list $arrival $net]
+    }
+    lsort -real -index 0 $leaves
+}
+proc launch_slack {net} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+        foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "name == QN"] {
+            set slack [get_property $output slack_max]
+            if {$slack ne "" && $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+set leaves [leaf_arrivals]
+lassign [lindex $leaves 0] earliest earliest_net
+lassign [lindex $leaves 1] next next_net
+set driver [get_cells -of_objects [get_pins -of_objects [get_nets $earliest_net] -filter "direction == output"]]
+set master [get_property $driver ref_name]
+set higher [string map {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} $master]
+puts [format "ant_mute: earliest clk_core leaf %s at %.1f ps, next %.1f ps" $earliest_net $earliest $next]
+if {$higher ne $master && $next - $earliest > 2.0} {
+    replace_cell $driver [lib_cell $higher]
+    set moved_to [lindex [lsearch -inline -index 1 [leaf_arrivals] $earliest_net] 0]
+    if {[launch_slack $earliest_net] < $eco_setup_margin || [sta::worst_slack -min] < 0.0} {
+        replace_cell $driver [lib_cell $master]
+        puts "ant_mute: [get_full_name $driver] kept as $master"
+    } else {
+        puts [format "ant_mute: [get_full_name $driver] %s to %s, its registers at %.1f ps" $master $higher $moved_to]
+    }
+}
+
+save_stage 3_repair
 
 # Targets on the change
 set setup_worst [sta::worst_slack -max]
