@@ -37,6 +37,7 @@ path_excerpts: ## five worst setup paths at SS and hold paths at FF of EXCERPT_R
 # minutes and about 5 GB on 4 cores. Seeds run one after another, and none
 # starts below 21 GB available, so that 16 GB stay free for other jobs.
 DRC_SEEDS ?= 1 2 3 4
+DRC_CONFIG ?= signoff/bfw.toml
 DRC_DEFAULT_RUN ?= $(BUILD)/signoff/bfw
 DRC_SEEDS_DIR ?= $(BUILD)/drc_seeds
 
@@ -46,7 +47,7 @@ drc_seeds: ## sign-off's drc check with each of DRC_SEEDS, and the windows they 
 	    awk '/MemAvailable/ { exit $$2 < 21 * 1024 * 1024 }' /proc/meminfo \
 	        || { echo "drc_seeds: less than 21 GB available, seed $$seed not started"; exit 1; }; \
 	    echo "drc_seeds: seed $$seed"; \
-	    signoff run signoff/bfw.toml --only drc --seed $$seed -j 4 --out $(DRC_SEEDS_DIR)/seed$$seed \
+	    signoff run $(DRC_CONFIG) --only drc --seed $$seed -j 4 --out $(DRC_SEEDS_DIR)/seed$$seed \
 	        > $(DRC_SEEDS_DIR)/seed$$seed.log 2>&1; \
 	    tail -3 $(DRC_SEEDS_DIR)/seed$$seed.log; \
 	done

@@ -511,32 +511,6 @@ unset_dont_touch $start_cells
 unset_dont_touch $start_nets
 legalize
 
-# Wide spacing for the long nets
-#
-# The mute bits run from the delay line's last stage across the central
-# channel to the columns, beside the gated clock nets of the columns' first
-# stages. At the default spacing one of them added 0.7 fF to the net behind
-# column 4's first multiplier gate, which carries the block's latest clock.
-# They keep three times the minimum spacing.
-set long_net_spacing {M2 0.054 M3 0.054 M4 0.072 M5 0.072 M6 0.096 M7 0.096}
-create_ndr -name ant_mute_spacing -spacing $long_net_spacing
-set spaced 0
-for {set antenna 0} {$antenna < 8} {incr antenna} {
-    set net [pin_net [register "u_apply.delay_line\[4\]\[[expr {40 + $antenna}]\]"] QN]
-    while {$net ne ""} {
-        assign_ndr -ndr ant_mute_spacing -net [$net getName]
-        incr spaced
-        set next ""
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-                set next [pin_net $inst Y]
-            }
-        }
-        set net $next
-    }
-}
-puts "ant_mute: $spaced nets from the delay line to the columns take wide spacing"
 set added 0
 foreach inst [[block] getInsts] {
     if {![dict exists $start_places [$inst getName]]} {
@@ -571,7 +545,19 @@ puts "ant_mute: [dict size $touched] nets rerouted"
 set file [open $layout_dir/touched_nets.txt w]
 puts $file [join [lsort [dict keys $touched]] \n]
 close $file
+# Release 1.2's global route left its overflow markers in the database, so
+# they go first, and what the incremental route stores is its own.
+set category [[block] findMarkerCategory "Global route"]
+if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+}
 global_route -end_incremental
+set overflow 0
+set category [[block] findMarkerCategory "Global route"]
+if {$category ne "NULL"} {
+    set overflow [$category getMarkerCount]
+}
+puts "ant_mute: $overflow gcell edges over the derated capacity after the incremental global route"
 
 # Route
 proc route {} {
