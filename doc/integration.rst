@@ -11,7 +11,33 @@ interface specification.
 
 The figures below are from sign-off's recorded run of release 1.2 (commit
 b57ef8e) and from the hand-off views of the same layout. A figure from
-another run names that run.
+another run names that run. Release 1.3 changes only what the next section
+describes.
+
+
+Release 1.3: antenna mute
+-------------------------
+
+Release 1.3 is release 1.2 with the ``ANT_MUTE`` register (0x0005), made as
+an ECO on release 1.2's routed layout. Bit ``a`` forces antenna ``a``'s 32
+bits of ``ant_data`` to 0 from the next symbol on, without touching the
+beam and weight sections (interface specification, Antenna stream and
+Registers). Software tells the two releases apart by ``ID``: 0xBF70_0208
+(at ``N_ANT`` = 8) from release 1.3 on, 0xBF70_0108 before, where 0x0005
+reads 0 and ignores writes. ``rst_core_n`` clears ``ANT_MUTE``, and
+``rst_fh_n`` and ``rst_reg_n`` keep it.
+
+The block's outline, pins and pin shapes are unchanged: release 1.3's LEF
+equals release 1.2's but for the header line that names its source
+(``scripts/compare_lef_pins.py``, run by ``make ant_mute_handoff``). The
+Liberty models have the same arcs, with port timing from the new layout.
+The GDS, the netlists and the SPEF hold 525 more cells and the nets that
+the ECO rerouted. The ports' timing, the clock pins and the power grid are
+as in release 1.2, so a top built against release 1.2's views takes release
+1.3's without change.
+
+Release 1.2's layout has no spare cells. A later change to the block can
+therefore not be made in metal alone; it needs new cells, as this ECO did.
 
 
 Outline and pins

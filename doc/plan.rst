@@ -1203,6 +1203,21 @@ early) and MAC column 4's first multiplier stage (about 16 ps late). Column
 neighbour's leaf is the late one, and the spread is checked on the first
 placed trial.
 
+The first trials changed two things here (run record of the antenna mute
+ECO). The new gate drives its registers through a ``BUFx4f``, as the tree
+gives the other configuration gates, because alone it left them 10 ps over
+the clock slew limit at TT. And the change's wires, with the router's
+moves around them, add a few tenths of a picosecond at the latest
+registers (one long net from the delay line added 0.7 fF to the net behind
+column 4's first multiplier gate), which is all the spread of release 1.2
+leaves. So the ECO takes the driver of the earliest leaf, row 0 pair 0's
+nine read-gate registers, 3 ps ahead of the next and with 40 ps of setup to
+spare on their launches, to the next higher threshold voltage. That keeps
+its footprint and wires and moves the early end of the spread by 3 ps.
+Wider spacing on the long nets kept their coupling off the clock, but took
+the incremental global route from 0 to 10 overflowed edges, so it was
+dropped.
+
 Every new flip-flop is a scan flip-flop (``SDFHx1``) and enters an existing
 chain of its clock domain just ahead of its neighbour, with the neighbour's
 scan enable. Where the two share a clock net the scan path has no skew. The

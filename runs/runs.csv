@@ -24,3 +24,7 @@ date,commit,run,stage,clk_core_wns_ps,clk_core_tns_ps,hold_wns_ps,overflow,drc,c
 2026-12-26,b57ef8e,release 1.2 make signoff (clean checkout),routed and signed-off checks,13.4,0,2.0,3,0,58745,34918,SIGNOFF PASS (30 passed); 154.9 mW; cell area 9367.9 um2; IR 2.19%; hand-off views read back; reserved timing and own checks pass; runs/release-1.2.rst
 2026-12-26,b57ef8e,release 1.2 signoff --record,routed and signed-off checks,13.4,0,2.0,3,0,58745,34918,SIGNOFF PASS (29 passed; record written); runs/signoff.csv committed in 9fe65d2
 2026-12-26,9fe65d2,release 1.2 signoff --release,routed and signed-off checks,13.4,0,2.0,3,0,58745,34918,clean checkout of b57ef8e moved to 9fe65d2; SIGNOFF PASS (30 passed incl. record)
+2026-12-26,8443a1e,antenna mute ECO A4,ECO routed and partial sign-off,13.5,0,1.9,,,59268,,ant-mute-1.3.rst; logic timing layout groups; clocks failed: ANT_MUTE clock slew 69.6 ps at TT and skew 36.4 ps; equiv rtl frozen slack pass; 0 cells moved
+2026-12-26,a4c4f8a,antenna mute ECO A8,ECO routed and partial sign-off,13.5,0,1.9,,,,,clocks and slack: skew 35.48 ps; whole --record run then failed electrical (scan enable leaf 322.3 ps at SS)
+2026-12-26,145c495,antenna mute ECO A10 signoff --record,ECO routed and signed-off checks,13.3,0,1.9,10,0,59270,,SIGNOFF PASS (30); skew 33.2 ps; 1438 nets rerouted; ECO global route 10 overflowed edges from the wide spacing
+2026-12-26,dcc3e20,release 1.3 signoff --record (working tree),ECO routed and signed-off checks,13.3,0,1.9,0,0,59270,9434.7,SIGNOFF PASS (30); 155.0 mW; skew 33.1 ps; 525 cells added 0 moved 1 resized; 1045 nets rerouted; runs/signoff.csv rows written

@@ -16,3 +16,20 @@ bfw,setup_slack_ns,0.013374
 bfw,synth_cells,51753
 bfw,timed_endpoints,51127
 bfw,wire_length_um,599736
+bfw-mute,bench_latency_cycles,17
+bfw-mute,bench_res_cycles,78520
+bfw-mute,bench_res_out,9815
+bfw-mute,cell_area_um2,9434.73
+bfw-mute,core_area_um2,58081.1
+bfw-mute,die_area_um2,58081.1
+bfw-mute,excepted_endpoints,674
+bfw-mute,exceptions,23
+bfw-mute,hold_slack_ns,0.00186
+bfw-mute,max_delays_ns,13.269
+bfw-mute,period_ns,0.709
+bfw-mute,power_mw,154.997
+bfw-mute,re_rate_msps,176.305
+bfw-mute,setup_slack_ns,0.013338
+bfw-mute,synth_cells,51948
+bfw-mute,timed_endpoints,51489
+bfw-mute,wire_length_um,604478

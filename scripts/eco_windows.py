@@ -77,7 +77,7 @@ def main():
     columns, lines = math.ceil(round(x1 - x0, 1) / WINDOW), math.ceil(round(y1 - y0, 1) / WINDOW)
 
     def window(x, y):
-        return (min(columns - 1, int((x - x0) // WINDOW)), min(lines - 1, int((y - y0) // WINDOW)))
+        return (max(0, min(columns - 1, int((x - x0) // WINDOW))), max(0, min(lines - 1, int((y - y0) // WINDOW))))
 
     added = [place for name, place in final.items() if name not in start]
     cells = {window(x, y) for x, y in added}
