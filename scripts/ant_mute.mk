@@ -69,7 +69,7 @@ ant_mute_equiv_netlists:
 # own checks on the ECO's layout and the patched RTL
 ANT_MUTE_CHECKS = LAYOUT_DIR=$(ANT_MUTE_LAYOUT) OWN_CHECKS=$(ANT_MUTE_DIR)/own_checks
 .PHONY: ant_mute_scan_shift ant_mute_xcheck ant_mute_check_cells ant_mute_check_gds ant_mute_track_use \
-        ant_mute_sram_clocks ant_mute_clock_report ant_mute_own_checks
+        ant_mute_sram_clocks ant_mute_clock_report ant_mute_own_checks ant_mute_check_floorplan
 
 ant_mute_scan_shift: ## scan shift through every chain of the ECO's layout
 	@$(MAKE) --no-print-directory scan_shift $(ANT_MUTE_CHECKS)
@@ -93,8 +93,18 @@ ant_mute_sram_clocks: ## SRAM clock leads of the ECO's layout
 ant_mute_clock_report: ## clk_core insertion delay, skew and slew of the ECO's layout
 	@$(MAKE) --no-print-directory clock_report $(ANT_MUTE_CHECKS)
 
+# The floorplan check reads the ECO's layout before fill. Two cells of the
+# routed layout stand in pair channels: the apply unit's line clock gate,
+# which release 1.2's clock tree stage moved there, and the new delay-line
+# bit 43 of stage 4, placed beside its neighbour bit 35, release 1.2's known
+# exception.
+ant_mute_check_floorplan: ## the ECO's layout against the floorplan and scan targets
+	LAYOUT_DIR=$(ANT_MUTE_LAYOUT) DEF=$(ANT_MUTE_LAYOUT)/3_repair.def \
+	    FLOORPLAN_KNOWN='u_apply.u_line_gate.u_icg u_apply.delay_line[4][43]$$_DFF_P_' \
+	    $(PNR) scripts/check_floorplan.tcl
+
 ant_mute_own_checks: ant_mute_scan_shift ant_mute_xcheck ant_mute_check_cells ant_mute_check_gds \
-        ant_mute_track_use ant_mute_sram_clocks ## every own check on the ECO
+        ant_mute_track_use ant_mute_sram_clocks ant_mute_check_floorplan ## every own check on the ECO
 
 # hand-off views and reserved-track timing of the ECO's layout
 .PHONY: ant_mute_handoff ant_mute_reserved_timing ant_mute_function ant_mute_layout_checks ant_mute_ci
@@ -114,4 +124,5 @@ ant_mute_function: ant_mute_sources platform ## sign-off's source checks of the 
 ant_mute_layout_checks: ant_mute ant_mute_synth ## sign-off's layout and timing checks on the ECO's layout
 	signoff run signoff/bfw_mute.toml --only $(SIGNOFF_LAYOUT) --out $(BUILD)/signoff_mute_layout
 
-ant_mute_ci: ant_mute_cases ant_mute_function ant_mute_equiv ant_mute_layout_checks ant_mute_sram_clocks ## what CI runs of the ECO
+ant_mute_ci: ant_mute_cases ant_mute_function ant_mute_equiv ant_mute_layout_checks ant_mute_sram_clocks \
+        ant_mute_check_floorplan ## what CI runs of the ECO

@@ -141,6 +141,10 @@ foreach inst $macros {
 # (runs/global-route-overflow.rst, Release 1.1). Any other stranger fails,
 # and so does this entry once the register has left the channel.
 set known_strangers {u_apply.delay_line[4][35]$_DFF_P_}
+# a routed layout adds its own, each with its reason in the caller
+if {[info exists ::env(FLOORPLAN_KNOWN)]} {
+    lappend known_strangers {*}$::env(FLOORPLAN_KNOWN)
+}
 set strangers 0
 set known_found {}
 dict for {pair slots} $pair_macros {
@@ -327,7 +331,52 @@ proc is_repeater {inst} {
     return [expr {$inputs == 1 && $outputs == 1 && ![[$inst getMaster] isSequential]}]
 }
 
-# Scan inputs and ports that a net reaches through repeaters
+# Nets of the scan enable's tree, through repeaters, with their polarity
+set enable_nets {}
+set queue [list [[$block findBTerm $scan_enable] getNet] 1]
+while {[llength $queue] > 0} {
+    set queue [lassign $queue net polarity]
+    if {[dict exists $enable_nets [$net getName]]} {
+        continue
+    }
+    dict set enable_nets [$net getName] $polarity
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_repeater $inst]} {
+            set next [expr {[string match INV* [[$inst getMaster] getName]] ? 1 - $polarity : $polarity}]
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend queue [$out getNet] $next
+                }
+            }
+        }
+    }
+}
+
+proc on_enable_tree {net {polarity {}}} {
+    if {$net eq "NULL" || ![dict exists $::enable_nets [$net getName]]} {
+        return 0
+    }
+    expr {$polarity eq "" || [dict get $::enable_nets [$net getName]] == $polarity}
+}
+
+# An AND term of scan_en and the chain passes the chain in shift mode, as the
+# ECO of release 1.3 builds them ahead of scan inputs (AND2, and the A terms
+# of AO21 and AO22): the pin's partner in its term is on the enable's tree.
+proc is_scan_gate {inst pin} {
+    set master [[$inst getMaster] getName]
+    set name [[$pin getMTerm] getName]
+    if {[regexp {^AND2x} $master]} {
+        set partner [expr {$name eq "A" ? "B" : "A"}]
+    } elseif {[regexp {^AO2[12]x} $master] && [regexp {^A([12])$} $name -> digit]} {
+        set partner A[expr {3 - $digit}]
+    } else {
+        return 0
+    }
+    on_enable_tree [[$inst findITerm $partner] getNet] 1
+}
+
+# Scan inputs and ports that a net reaches through repeaters and scan gates
 proc scan_loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -337,7 +386,7 @@ proc scan_loads {net} {
         }
         if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
             lappend found $inst
-        } elseif {[is_repeater $inst]} {
+        } elseif {[is_repeater $inst] || [is_scan_gate $inst $iterm]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                     lappend found {*}[scan_loads [$out getNet]]
@@ -394,7 +443,7 @@ for {set index 0} {[$block findBTerm scan_in\[$index\]] ne "NULL"} {incr index} 
     while {1} {
         set loads [scan_loads $net]
         if {[llength $loads] != 1} {
-            lappend chain_problems "chain $index forks or stops after [llength $chain] flops"
+            lappend chain_problems "chain $index forks or stops after [llength $chain] flops at [$net getName]: [lmap load $loads { expr {[string match scan_out* $load] ? $load : [$load getName]} }]"
             break
         }
         set next [lindex $loads 0]
@@ -453,20 +502,23 @@ proc input_of {inst} {
     }
 }
 
+# A scan enable reaches scan_en through repeaters, or through an OR gate
+# with an input on its tree, which is high whenever scan_en is.
 set enable_loads 0
 foreach inst [$block getInsts] {
     if {![is_scan_flop $inst]} {
         continue
     }
     set net [[$inst findITerm SE] getNet]
-    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-        set driver [driver_of $net]
-        if {$driver eq "" || ![is_repeater $driver]} {
-            break
+    set driver [driver_of $net]
+    if {$driver ne "" && [string match OR* [[$driver getMaster] getName]]} {
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [on_enable_tree [$iterm getNet]]} {
+                set net [$iterm getNet]
+            }
         }
-        set net [[input_of $driver] getNet]
     }
-    if {$net ne "NULL" && [[lindex [$net getBTerms] 0] getName] eq $scan_enable} {
+    if {[on_enable_tree $net]} {
         incr enable_loads
     }
 }
