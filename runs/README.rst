@@ -69,3 +69,12 @@ that decided something.
        ``clock-gating-1.2.rst``, ``hold-on-setup-1.2.rst``
      - the release 1.2 runs and figures, with the tables by cell group and
        the hold cells on the worst setup paths
+   * - ``ant-mute-1.3.rst``, ``ant-mute-drc-windows-1.3.txt``
+     - the antenna mute ECO on release 1.2's routed database: the change as
+       placed, its trials, failed ones included, the two-step equivalence
+       proof, the figures against release 1.2, and the DRC windows it
+       changed that no draw checked
+   * - ``release-1.3.rst``, ``paths-excerpt-1.3.txt``,
+       ``signoff-excerpt-1.3.txt``
+     - the release 1.3 runs from a clean checkout, with the worst paths and
+       the summary of its recorded sign-off run

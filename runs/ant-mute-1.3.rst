@@ -262,12 +262,39 @@ ECO changed 230 windows: 81 hold new cells, and the rest rerouted wires,
 most of them on the long nets to the columns and the scan links
 (``scripts/eco_windows.py``, which reads the added cells from the two
 DEFs and the rerouted nets from the ECO's list). The recorded run's draw
-checked 78 of the 230, with no judged marker. The other 152 are listed in
-``runs/ant-mute-drc-windows-1.3.txt``. They stay unchecked: each further
-draw of 120 windows takes 12 minutes and would cover about a fifth of them.
+and four more (``make drc_seeds DRC_CONFIG=signoff/bfw_mute.toml
+DRC_SEEDS="1 2 3 4"``, in two calls) checked 290 windows together, 173 of
+the 230, with no judged marker in any draw.
 
-Not run or not covered
-----------------------
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - windows
+     - new windows
+     - judged markers
+   * - recorded run
+     - 120
+     - 120
+     - 0
+   * - seed 1
+     - 120
+     - 68
+     - 0
+   * - seed 2
+     - 120
+     - 43
+     - 0
+   * - seed 3, 4
+     - 120 each
+     - 72, 43 (counted against the recorded run and seed 3 alone)
+     - 0, 0
+
+The 57 changed windows that no draw checked are listed in
+``runs/ant-mute-drc-windows-1.3.txt``.
+
+Not run, not covered, or left alone
+-----------------------------------
 
 - The bench checks the latency as an upper bound (9 plus the run's largest
   ``LAYERS``), so an unchanged latency is exact only at eight layers (17
@@ -280,3 +307,12 @@ Not run or not covered
   caught.
 - The base has no spare cells, so a later metal-only change is not possible
   on this layout.
+- The output stage's 256 scan-input gates are named after their whole
+  register (``ant_mute_column0_output_sig_column\[0\]...``), because the
+  script took the bit number from the escaped name and fell back to all of
+  it. The names are unique and the netlist reads back; they were left so.
+- The own reserved-track check's setup margin fell from +10.1 to +7.4 ps
+  (see the release record), from the eight new registers on
+  ``u_apply``'s gated clock net.
+- The configuration's goals hold power to 156.4 mW, tighter than release
+  1.2's 157.5 mW goal, which is therefore not listed again.

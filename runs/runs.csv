@@ -28,3 +28,6 @@ date,commit,run,stage,clk_core_wns_ps,clk_core_tns_ps,hold_wns_ps,overflow,drc,c
 2026-12-26,a4c4f8a,antenna mute ECO A8,ECO routed and partial sign-off,13.5,0,1.9,,,,,clocks and slack: skew 35.48 ps; whole --record run then failed electrical (scan enable leaf 322.3 ps at SS)
 2026-12-26,145c495,antenna mute ECO A10 signoff --record,ECO routed and signed-off checks,13.3,0,1.9,10,0,59270,,SIGNOFF PASS (30); skew 33.2 ps; 1438 nets rerouted; ECO global route 10 overflowed edges from the wide spacing
 2026-12-26,dcc3e20,release 1.3 signoff --record (working tree),ECO routed and signed-off checks,13.3,0,1.9,0,0,59270,9434.7,SIGNOFF PASS (30); 155.0 mW; skew 33.1 ps; 525 cells added 0 moved 1 resized; 1045 nets rerouted; runs/signoff.csv rows written
+2026-12-26,8aaf2bb,release 1.3 make signoff (clean checkout),both layouts routed and signed-off checks,13.3,0,1.9,0,0,59270,9434.7,release 1.2 SIGNOFF PASS (30) and release 1.3 SIGNOFF PASS (31 incl. record); both layouts byte-identical to the recorded ones; views read back; reserved timing and own checks of both pass; runs/release-1.3.rst
+2026-12-26,8aaf2bb,release 1.3 signoff --release (clean checkout),ECO routed and signed-off checks,13.3,0,1.9,0,0,59270,9434.7,SIGNOFF PASS (31 incl. record); release 1.3 signed off
+2026-12-26,9c7dacd,CI rehearsal (clean clone empty home),CI,,,,,,,,make ci passed in 38.5 minutes beside the clean make signoff; ECO function checks; ECO stage; two-step equivalence; layout checks on the ECO's layout

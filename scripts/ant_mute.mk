@@ -63,8 +63,9 @@ ant_mute_equiv: ant_mute ant_mute_synth ## prove the ECO's netlist equal to the 
 	    SYNTH_DIR=$(ANT_MUTE_SYNTH) RTL_FILES="$(ANT_MUTE_RTL)"
 	@$(MAKE) --no-print-directory ant_mute_equiv_netlists
 
+ant_mute_equiv_netlists: EQUIV_DIR = $(ANT_MUTE_DIR)/equiv_layout
 ant_mute_equiv_netlists:
-	EQUIV_DIR=$(ANT_MUTE_DIR)/equiv_layout $(EQUIV_NETLISTS_RUN) $(ANT_MUTE_SYNTH)/bfw.v $(ANT_MUTE_LAYOUT)/final.v
+	$(EQUIV_NETLISTS_RUN) $(ANT_MUTE_SYNTH)/bfw.v $(ANT_MUTE_LAYOUT)/final.v
 
 # own checks on the ECO's layout and the patched RTL
 ANT_MUTE_CHECKS = LAYOUT_DIR=$(ANT_MUTE_LAYOUT) OWN_CHECKS=$(ANT_MUTE_DIR)/own_checks
