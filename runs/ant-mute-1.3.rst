@@ -23,7 +23,9 @@ one clock gate with a buffer behind it, the register block's decode and
 read path, the output stage's enables and scan-input gates, a buffer beside
 each register that the change reads, and the repair buffers of its own
 long nets. It removes no cell. Every start cell was locked while the new
-cells were legalized, so none moved.
+cells were legalized, so none moved. After routing one start cell changes
+its threshold voltage in place, the driver of the earliest ``clk_core``
+leaf (trial A10).
 
 .. list-table:: Added cells by group (``scripts/eco_picture.py``)
    :header-rows: 1
