@@ -78,3 +78,5 @@ release commit with the floorplan check on the ECO's layout) with an empty
 home folder: ``.ci/run`` passed in 38.5 minutes, while ``make signoff``
 above ran beside it. The floorplan check of the ECO's layout, which the
 clean checkout's ``make signoff`` at 8aaf2bb did not yet run, passed there.
+A second rehearsal, on a clean clone of 5d141df with the machine otherwise
+idle, passed in 31.7 minutes.

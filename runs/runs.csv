@@ -31,3 +31,4 @@ date,commit,run,stage,clk_core_wns_ps,clk_core_tns_ps,hold_wns_ps,overflow,drc,c
 2026-12-26,8aaf2bb,release 1.3 make signoff (clean checkout),both layouts routed and signed-off checks,13.3,0,1.9,0,0,59270,9434.7,release 1.2 SIGNOFF PASS (30) and release 1.3 SIGNOFF PASS (31 incl. record); both layouts byte-identical to the recorded ones; views read back; reserved timing and own checks of both pass; runs/release-1.3.rst
 2026-12-26,8aaf2bb,release 1.3 signoff --release (clean checkout),ECO routed and signed-off checks,13.3,0,1.9,0,0,59270,9434.7,SIGNOFF PASS (31 incl. record); release 1.3 signed off
 2026-12-26,9c7dacd,CI rehearsal (clean clone empty home),CI,,,,,,,,make ci passed in 38.5 minutes beside the clean make signoff; ECO function checks; ECO stage; two-step equivalence; layout checks on the ECO's layout
+2026-12-26,5d141df,CI rehearsal (clean clone empty home),CI,,,,,,,,make ci passed in 31.7 minutes on an otherwise idle machine
