@@ -1354,3 +1354,281 @@ The frozen part of the sign-off configuration keeps ports, pin shapes and
 order, and the outline. Placement is not frozen, because the new cells need
 sites and the removed read-path inverters count as changes; the figures
 above bound it instead.
+
+
+Release 2.0
+-----------
+
+Release 2.0 is the next full spin of the block. The antenna mute change of
+release 1.3 goes into the RTL, and the block is synthesized, placed, routed
+and closed again on release 1.3's outline and pins. It also gets spare
+cells, so that a later fix can be made in metal alone, which release 1.2's
+database cannot give. The function is release 1.3's exactly: ``ID`` stays
+0xBF70_0208, and no register, port or timing of the interface specification
+changes.
+
+What changes from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Changes
+   :header-rows: 1
+
+   * - part
+     - release 1.3
+     - release 2.0
+   * - RTL, reference model, four-state run
+     - release 1.2's, with the mute patches applied to a copy
+     - the mute patches folded in, byte for byte release 1.3's patched copy
+   * - bench cases
+     - regenerated in the copy
+     - regenerated from the folded model, equal to release 1.3's
+   * - layout
+     - ECO on release 1.2's routed database
+     - full flow from synthesis, with a spare-cell stage
+   * - clock tree
+     - ECO added a buffer behind the new gate and took the earliest leaf's
+       driver to RVT
+     - the tree builder roots every gate's tree in a buffer (Tree behind the
+       gates), and the routed ECO stage takes the earliest ``clk_core``
+       leaf's driver to a higher threshold voltage where the spread needs it
+   * - placement
+     - release 1.2's
+     - the bus crossing of the central channel held to 50% of cells during
+       global placement
+   * - sign-off configuration
+     - ``bfw-mute`` on the ECO's layout
+     - ``bfw`` alone, with goals on power, area and ``clk_core`` skew
+
+The ECO scripts and their configuration start from release 1.2's sources,
+so they leave main. Release 1.3 is rebuilt from its own commit.
+
+The mute bits travel with the delay line along the central channel and
+fan out to the columns at its east end, so the full spin has more wires in
+the bus crossing than release 1.2 had. Its first global routes overflowed
+31 to 32 gcell edges there without spare cells, against 3 for release 1.2.
+The placer now keeps the crossing, from the third pair's channel to the W2
+fences, at 50% of cells, as the plan's floorplan asked of the channels from
+the start, which leaves its horizontal tracks to the buses.
+
+Spare cells
+~~~~~~~~~~~
+
+A fix that a later metal-only change can make in this block is small: a
+missed enable term, an inverted condition, a register that must hold one
+cycle longer, or a read-back bit. It needs a few two-input gates and
+inverters, a buffer to drive a longer wire, an AND-OR or OR-AND gate, a
+2-to-1 multiplexer (the kit has none, so an ``AO22`` with an inverter) and
+sometimes a register. The spare cells come in groups of that mix, all LVT,
+since a fix must meet timing at SS with whatever wire it adds.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - cell
+     - count
+     - area (um2)
+     - use
+   * - ``SDFHx1`` (scan flip-flop)
+     - 1
+     - 0.3645
+     - register, retiming stage
+   * - ``NAND2x2``
+     - 1
+     - 0.1458
+     - AND term, with an inverter
+   * - ``NOR2x1``
+     - 1
+     - 0.0875
+     - OR term
+   * - ``INVx2``
+     - 2
+     - 0.1166
+     - polarity, multiplexer select
+   * - ``BUFx4``
+     - 1
+     - 0.1021
+     - long wire, fanout
+   * - ``AO21x2``
+     - 1
+     - 0.1021
+     - AND-OR
+   * - ``OA21x2``
+     - 1
+     - 0.1021
+     - OR-AND
+   * - ``AO22x2``
+     - 1
+     - 0.1458
+     - 2-to-1 multiplexer
+   * - ``TIELOx1``
+     - 1
+     - 0.0437
+     - holds the group's inputs low
+   * - group
+     - 10
+     - 1.2101
+     -
+
+The groups stand on a regular pattern, denser where the logic is:
+
+.. list-table:: Spare groups by region
+   :header-rows: 1
+
+   * - region
+     - pattern
+     - groups
+   * - west region (registers, apply control, decompressor, expander,
+       ingress)
+     - 2 columns x 12 rows, 16.2 x 16.4 um
+     - 24
+   * - east region (MAC columns, output registers)
+     - 4 columns x 12 rows, 16.1 x 16.4 um
+     - 48
+   * - central channel (delay line, write bus)
+     - two rows at y = 91.0 and 105.5 um, 16.6 um apart in x and staggered
+       by half of it, none within 6 um of the bus crossing's M5 strap pair
+     - 22
+   * - bank-pair channels (write registers, W1, write gates)
+     - 3 up the middle of each of the 8 channels, 28 um apart
+     - 24
+   * - all
+     -
+     - 118
+
+With one more flip-flop in the west region's groups that stand among the
+``clk_fh`` and ``clk_reg`` registers (8 and 3, see below), that is 1,191
+cells and 146.8 um2, 1.6% of release 1.3's 9,434.7 um2 of standard cells.
+
+The crossing of the W1 to W2 buses over the central channel, between the
+last two pairs' channels, keeps one M5 strap pair, and global routing has the
+least horizontal room beside its stacked vias. On the first placed trials a
+group on either side of that pair added four overflowed edges there, so the
+two groups of the pattern that fall within 6 um of it are left out.
+
+Reach
+~~~~~
+
+A fix puts one spare gate into a path. The path then drives a wire out to
+the group and the spare drives a wire back, each about as long as the
+distance from the path's register to the group. The kit's SS Liberty, at
+30 ps input slew, gives these delays for 20 um of wire each way (3.5 fF of
+wire and one register pin, 4.1 fF):
+
+.. list-table:: Fix budget at SS, 20 um each way
+   :header-rows: 1
+
+   * - part
+     - delay (ps)
+   * - spare ``NAND2x2`` driving 4.1 fF (worse edge)
+     - 32
+   * - spare ``AO21x2`` driving 4.1 fF (worse edge)
+     - 42
+   * - the path's own x1 RVT driver with 4.1 fF more load
+     - 19 to 27
+   * - wire RC, both wires
+     - 2
+   * - one spare gate and its wires
+     - 60 to 71
+
+Power recovery after routing takes every path that it can touch down to
+14 ps of setup slack, so the slack that a path keeps depends on its kind.
+Release 1.2's routed layout, timed by the flow at SS on sign-off's
+extraction, gives:
+
+.. list-table:: Setup slack through registers at SS (release 1.2, ps)
+   :header-rows: 1
+
+   * - logic
+     - registers
+     - lowest
+     - 10th percentile
+     - median
+     - share at 70 ps or more
+   * - configuration (``config_*``, decoded headers)
+     - 78
+     - 25.3
+     - 122.6
+     - 326.1
+     - 96%
+   * - control (state, counters, enables of the west units)
+     - 466
+     - 10.4
+     - 21.6
+     - 73.4
+     - 52%
+   * - MAC columns
+     - 4,895
+     - 13.1
+     -
+     - 41.4
+     - 36%
+
+A fix within 20 um then fits in almost every configuration path and in half
+of the control paths, with the 10 ps that sign-off asks for left over. That
+sets the reach at 20 um, measured from a register's centre to its group's
+centre along x and y. The pattern's worst case is 16.2 um in the west and
+east grids, 15.5 um in the central channel away from the crossing's strap
+pair and 20 um in a pair channel. On the placed trials the farthest register
+stood 18.3 um (a W1 weight register at the edge of pair channel g3) and
+19.5 um (column 7's ``w3_mute``, in the bus crossing beside the groups that
+the strap pair leaves out) from its group. The floorplan check measures it
+on every layout and fails above 20 um. The MAC datapath,
+the control counters that power recovery took to the floor, and the W1 and
+W2 registers keep less slack than the budget: a metal-only fix there also
+needs the path retimed, for which the group's spare flip-flop serves.
+
+Connections
+~~~~~~~~~~~
+
+Each group's tie cell drives every input of the group, flip-flop ``D``,
+``SI`` and ``SE`` included, so no input floats and no spare switches.
+Outputs are left open. A spare flip-flop is a scan flip-flop, clocked and
+off every chain. Once the tree is built, each spare flip-flop joins the
+nearest leaf of its clock, so that a fix that uses it needs no clock wire.
+The group's own flip-flop takes ``clk_core``. The west region's groups at
+x = 8.1 um between y = 32 and 168 um also hold a ``clk_fh`` flip-flop (8
+groups, among the ingress FIFO's registers), and those at x = 24.3 um below
+y = 42 um a ``clk_reg`` flip-flop (3 groups, beside the register block's
+``clk_reg`` side), so that a fix in those domains needs no leaf or chain of
+another clock.
+
+A spare flip-flop never joins a ``clk_core`` leaf that clocks a register
+within 2 ps of the earliest or the latest ``clk_core`` arrival at SS, since
+the skew target below has little room. Each one adds about 0.6 fF of pin
+and a few fF of wire to a leaf of 10 to 30 registers, well under a
+picosecond of arrival. The 129 spare flip-flops switch their clock pins
+every cycle and draw, by the Liberty, about 0.4 mW at TT with their
+wires, the one power cost of the spare cells besides leakage. They are off
+the chains, so the stuck-at faults of the spare cells are not tested; they
+serve no function until a fix uses them, and that fix joins the flip-flop
+to its domain's chain as it joins its logic.
+
+Sign-off must stay clean with the spare cells in. The spare flip-flops are
+clocked, their data inputs are tied, and their outputs drive nothing, so
+sign-off finds no unclocked register and no unconstrained end. An entry in an
+``[[allow]]`` table, if sign-off asks for one, names only ``spare_*`` cells
+and gives this reason.
+
+Flow
+~~~~
+
+The spare cells are a layout stage, not RTL. The stage runs after the scan
+swap and before global placement, finds the regions from the macros as the
+placement stage does, and puts each group at the first free sites within
+4 um of its centre, fixed, so that the placer spreads the logic around it.
+Every spare instance and net begins with ``spare_``. Every stage marks the
+spare cells and their tie nets ``dont_touch``, and the routed ECO's sizing
+and threshold-voltage loops skip them by name, so no repair, hold repair,
+power recovery or ECO sizes, buffers, moves or removes one.
+
+A later metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~
+
+A fix changes V1 to V6 and M2 to M7 only. Every cell, its M1 and the fill
+keep their places. The fix takes the spare's inputs off the tie net and
+onto the nets that it needs, and its output onto the load, and reroutes
+those nets. A spare flip-flop that the fix uses stays on its leaf, or moves
+to the leaf of its neighbours by a clock wire, and joins its domain's chain
+between two neighbours by its ``SI`` and ``SE`` (``scan_en``) wires. The fix
+is signed off as release 1.3 was, with a ``[frozen]`` table that keeps every
+cell, the spare cells included, in place.
