@@ -17,7 +17,7 @@ CELLS_INPUT ?= $(LAYOUT_DEF)
 GDS_INPUT ?= $(LAYOUT_DIR)/final.gds
 TRACK_INPUT ?= $(LAYOUT_DEF)
 
-.PHONY: scan_shift xcheck check_cells check_gds track_use sram_clocks clock_report own_checks
+.PHONY: scan_shift xcheck check_cells check_gds track_use sram_clocks clock_report check_spares route_overflow own_checks
 
 scan_shift: ## shift a pattern through every scan chain of SCAN_INPUT (DEF or netlist)
 	SIM="$(SIM)" PNR="$(PNR)" PLATFORM_DIR=$(PLATFORM_DIR) OUT=$(OWN_CHECKS)/scan_shift \
@@ -47,4 +47,19 @@ clock_report: ## clk_core insertion delay, skew and slew at SS, TT and FF on the
 	    grep '^clock_report:' $(OWN_CHECKS)/clock_$$corner.log; \
 	done
 
-own_checks: scan_shift xcheck check_cells check_gds track_use sram_clocks ## every own check
+# Spare cells of the final layout against the plan, and against the placed
+# layout's list of them
+SPARES_PLACED ?= $(LAYOUT_DIR)/6_detailed_place.def
+SPARES_FINAL ?= $(LAYOUT_DIR)/final.def
+
+check_spares: ## spare cells of SPARES_FINAL: count, mix, places, ties, clocks, reach, none changed since placement
+	$(PYTHON) scripts/check_spares.py --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef \
+	    $(SPARES_PLACED) $(SPARES_FINAL)
+
+# The specification's release 2.0 target: at most 3 overflowed gcell edges
+ROUTE_OVERFLOW_MAX ?= 3
+
+route_overflow: ## overflowed gcell edges of the full global route and after its repair, against the target
+	$(PYTHON) scripts/route_overflow.py $(LAYOUT_DIR)/global_route.log --max $(ROUTE_OVERFLOW_MAX)
+
+own_checks: route_overflow scan_shift xcheck check_cells check_gds track_use sram_clocks check_floorplan check_spares ## every own check

@@ -12,7 +12,7 @@ export HANDOFF_DIR RCX_RULES PNR STA
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 handoff_step = scripts/stage.sh $(HANDOFF_WORK)/$(1).stamp scripts/handoff/run.sh $(2) -- scripts/handoff/run.sh $(1)
 
-.PHONY: handoff handoff_views handoff_check
+.PHONY: handoff handoff_views handoff_check handoff_pins
 
 handoff: handoff_check ## hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff, read back
 
@@ -35,3 +35,9 @@ handoff_check: handoff_views ## read every hand-off view back and hold the Liber
 	@$(call handoff_step,check,$(HANDOFF_WORK)/copies.stamp $(HANDOFF_WORK)/abstract.stamp \
 	    $(HANDOFF_WORK)/models.stamp scripts/handoff/place_test.tcl scripts/handoff/port_slacks.tcl \
 	    scripts/handoff/wrapper.py scripts/handoff/compare.py)
+
+# Release 2.0 keeps release 1.3's outline, pins, pin shapes and pin order.
+PIN_TABLE ?= runs/pins-release-1.3.csv
+
+handoff_pins: handoff ## hold the hand-off LEF to release 1.3's pin table
+	python3 scripts/compare_lef_pins.py --table $(PIN_TABLE) $(HANDOFF_DIR)/bfw.lef

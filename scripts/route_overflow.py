@@ -1,0 +1,48 @@
+#!/usr/bin/env python3
+"""Overflowed gcell edges of the full global route, from the global route stage's log."""
+import argparse
+import re
+import sys
+
+
+def full_route_overflow(text):
+    """Edges over the adjusted capacity in the full global route and after repair."""
+    marker = "Final congestion report"
+    if marker not in text:
+        raise ValueError("no final congestion report in the log")
+    before, after = text.split(marker, 1)
+    edges = re.findall(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks", before)
+    total = re.search(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$", after, re.M)
+    if not total:
+        raise ValueError("no Total row in the final congestion report")
+    overflow_tracks = int(total.group(3))
+    if edges:
+        full = int(edges[-1][0])
+    elif overflow_tracks != 0:
+        raise ValueError(f"the report gives {overflow_tracks} tracks of overflow but no edge count")
+    else:
+        full = 0
+    # The repair's incremental route reports only edges that stay over.
+    if "Design area" not in after:
+        raise ValueError("the log ends before the repaired route's area report")
+    repaired = re.findall(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity", after)
+    return full, int(repaired[-1]) if repaired else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("log")
+    parser.add_argument("--max", type=int, required=True, help="most overflowed edges allowed")
+    args = parser.parse_args()
+    try:
+        full, repaired = full_route_overflow(open(args.log).read())
+    except (OSError, ValueError) as error:
+        print(f"route_overflow: FAIL, cannot read {args.log}: {error}")
+        return 1
+    verdict = "PASS" if max(full, repaired) <= args.max else "FAIL"
+    print(f"route_overflow: {verdict}, {full} gcell edges over capacity in the full global route, "
+          f"{repaired} after the repair's reroute (at most {args.max})")
+    return 0 if verdict == "PASS" else 1
+
+if __name__ == "__main__":
+    sys.exit(main())
