@@ -33,7 +33,6 @@ include scripts/handoff.mk
 include scripts/pictures.mk
 include scripts/power.mk
 include scripts/paths.mk
-include scripts/ant_mute.mk
 
 .PHONY: help platform synth
 
@@ -90,9 +89,7 @@ layout_checks: gds ## sign-off's layout and timing checks on the routed design
 equiv_routed: gds ## prove the routed netlist equal to the RTL
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/final.v
 
-# The layout checks run on the ECO's layout, which holds all of release 1.2's
-# and is the block that ships.
-ci: model cases function gds early check_floorplan equiv_routed sram_clocks ant_mute_ci ## what continuous integration runs
+ci: model cases function gds early check_floorplan check_spares equiv_routed sram_clocks layout_checks ## what continuous integration runs
 
 # power sources for sign-off's IR check, from the final layout's M7 straps
 bumps: finish ## regenerate signoff/bumps.toml from the final DEF
@@ -115,12 +112,10 @@ reserved_timing_run:
 	    --routed $(LAYOUT_DIR)/final.def --filled $(RESERVED_DIR)/filled_nets.def --out $(RESERVED_DIR)/coupling \
 	    --factor $(or $(MILLER_FACTOR),2)
 
-# whole sign-off, outside CI: release 1.2's layout and release 1.3's ECO on it
+# whole sign-off, outside CI
 .PHONY: signoff bumps reserved_timing reserved_timing_run
-signoff: gds handoff ant_mute ant_mute_synth ant_mute_handoff ## both layouts, their hand-off views, both sign-off runs, reserved-track timing and own checks
+signoff: gds handoff ## the layout, its hand-off views, sign-off, reserved-track timing and own checks
 	status=0; \
 	signoff run signoff/bfw.toml || status=1; \
-	$(MAKE) reserved_timing own_checks || status=1; \
-	signoff run signoff/bfw_mute.toml || status=1; \
-	$(MAKE) ant_mute_reserved_timing ant_mute_own_checks ant_mute_equiv || status=1; \
+	$(MAKE) reserved_timing own_checks handoff_pins || status=1; \
 	exit $$status
