@@ -135,13 +135,9 @@ foreach inst $macros {
         dict set pair_macros $half,$group $slot [$inst getBBox]
     }
 }
-# Known exception: global placement left one register of the apply unit's
-# delay line at the foot of the south row's channel g0. Moving it out before
-# legalization raised global-route overflow from 4 to 8 edges, so it stays
-# (runs/global-route-overflow.rst, Release 1.1). Any other stranger fails,
-# and so does this entry once the register has left the channel.
-set known_strangers {u_apply.delay_line[4][35]$_DFF_P_}
-# a routed layout adds its own, each with its reason in the caller
+# Spare cells stand in the channels by plan. A known exception, each with
+# its reason in the caller, fails once it has left the channel.
+set known_strangers {}
 if {[info exists ::env(FLOORPLAN_KNOWN)]} {
     lappend known_strangers {*}$::env(FLOORPLAN_KNOWN)
 }
@@ -159,6 +155,9 @@ dict for {pair slots} $pair_macros {
         lassign [$inst getLocation] x y
         if {$x >= [$low xMax] && $x < [$high xMin] && $y >= [$low yMin] && $y < [$low yMax]} {
             set name [string map {\\ {}} [$inst getName]]
+            if {[string match spare_* $name]} {
+                continue
+            }
             if {![regexp $pair_units $name -> owner_half owner_group]
                 || $owner_half != $half || $owner_group != $group} {
                 if {$name in $known_strangers} {
@@ -171,9 +170,9 @@ dict for {pair slots} $pair_macros {
         }
     }
 }
-check [expr {$strangers == 0}] "$strangers registers of other units in the pair channels, besides the known exception"
+check [expr {$strangers == 0}] "$strangers registers of other units in the pair channels, besides spare cells and known exceptions"
 check [expr {[llength $known_found] == [llength $known_strangers]}] \
-    "known exception in a pair channel still there: [join $known_found {, }]"
+    "known exceptions in a pair channel still there: [join $known_found {, }]"
 
 # Reserved M7 tracks
 #
