@@ -110,7 +110,10 @@ for run in map(Path, sys.argv[2:]):
         if item["status"] != "pass":
             print(f"    {item['name']}: {item['text']}")
     (out / f"windows-{run.name}.txt").write_text("".join(f"{column} {line}\n" for column, line in sorted(windows)))
-print(f"together {len(covered)} of {columns * lines} windows ({100 * len(covered) / (columns * lines):.0f}%)")
+unchecked = sorted(set((column, line) for column in range(columns) for line in range(lines)) - covered)
+(out / "windows-unchecked.txt").write_text("".join(f"{column} {line}\n" for column, line in unchecked))
+print(f"together {len(covered)} of {columns * lines} windows ({100 * len(covered) / (columns * lines):.0f}%), "
+      f"{len(unchecked)} unchecked in {out / 'windows-unchecked.txt'} (column and line of 10 um from the south-west corner)")
 sys.exit(1 if failed else 0)
 endef
 export DRC_WINDOWS

@@ -12,6 +12,7 @@ import klayout.lay as lay
 
 # unit, colour, pattern on the flat instance name
 UNITS = [
+    ("spare cells", 0x000000, r"^spare_"),
     ("section ingress", 0x1f77b4, r"^u_ingress\."),
     ("decompressor", 0x17becf, r"^u_decompress\."),
     ("beam table", 0x9467bd, r"^u_beam_table\."),
@@ -28,7 +29,7 @@ UNITS = [
     ("MAC column 6", 0x800000, r"^g_column\[6\]\."),
     ("MAC column 7", 0x7fe0a0, r"^g_column\[7\]\."),
     ("register block", 0xbcbd22, r"^u_regs\."),
-    ("clock tree", 0x000000, r"^(clkbuf_|clk_core_|clk_sram|clknet_)"),
+    ("clock tree", 0x5a5a5a, r"^(clkbuf_|clk_core_|clk_sram|clknet_)"),
     ("repair buffers", 0x7f7f7f, r"^(rebuffer|hold|fanout|load_slew|input|output|split|wire)\d"),
     ("scan and other", 0xd9d9d9, None),
 ]
