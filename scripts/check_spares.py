@@ -167,7 +167,6 @@ class Plan:
                 raise InputError(f"{settings.path}: spare_cells count of {kind} is not a count: {count!r}")
             self.cells.append((kind, master, int(count)))
         self.tie = settings.text("spare_tie")
-        self.scan_enable = settings.text("scan_enable")
         self.pitch = settings.number("spare_pitch")
         words = settings.list("spare_channel_rows")
         self.channel_rows = [settings.number("spare_channel_rows", word) for word in words]
@@ -694,7 +693,7 @@ def check_places(plan, groups, spares, layout, masters, sites):
 
 def check_ties(plan, groups, spares, layout, masters):
     problems = []
-    tied = opened = chained = 0
+    tied = opened = 0
     tie_nets = set()
     for group in groups:
         net_name = f"{group.name}_lo"
@@ -716,21 +715,6 @@ def check_ties(plan, groups, spares, layout, masters):
                 net = layout.pin_net.get((name, pin))
                 if clocked and pin == "CLK":
                     continue
-                if clocked and pin in ("SI", "SE"):
-                    # A spare flip-flop is on its domain's chain: its scan
-                    # input comes from the chain and its enable from scan_en.
-                    if net is None or net.endswith("_lo") and net.startswith(f"{plan.prefix}_"):
-                        problems.append(f"{name} {pin} is on {net or 'no net'}, not on the chain")
-                    elif pin == "SE":
-                        port, reason = trace_clock(layout, masters, net)
-                        if port != plan.scan_enable:
-                            problems.append(f"{name} SE on {net} traces to {port or reason}, "
-                                            f"not {plan.scan_enable}")
-                        else:
-                            chained += 1
-                    else:
-                        chained += 1
-                    continue
                 wanted.add((name, pin))
                 if net == net_name:
                     tied += 1
@@ -738,12 +722,7 @@ def check_ties(plan, groups, spares, layout, masters):
                     problems.append(f"{name} {pin} is on {net or 'no net'}, not {net_name}")
             for pin in master.signal_pins("OUTPUT"):
                 net = layout.pin_net.get((name, pin))
-                if clocked:
-                    if net is None or layout.nets[net] == [(name, pin)]:
-                        problems.append(f"{name} {pin} drives nothing, so it is off the chain")
-                    else:
-                        chained += 1
-                elif net is None or layout.nets[net] == [(name, pin)]:
+                if net is None or layout.nets[net] == [(name, pin)]:
                     opened += 1
                 else:
                     others = [f"{i} {p}" for i, p in layout.nets[net] if (i, p) != (name, pin)]
@@ -761,10 +740,9 @@ def check_ties(plan, groups, spares, layout, masters):
                             f"not by {group.name}_tie alone")
 
     for net in layout.nets:
-        if net.startswith(f"{plan.prefix}_") and net not in tie_nets and not net.endswith("_scan_out"):
+        if net.startswith(f"{plan.prefix}_") and net not in tie_nets:
             problems.append(f"unexpected net {net}")
-    figures = (f"{len(tie_nets)} tie nets, {tied} inputs tied, {opened} gate outputs open, "
-               f"{chained} flip-flop scan pins on the chains and scan_en")
+    figures = f"{len(tie_nets)} tie nets, {tied} inputs tied, {opened} outputs open"
     return report("ties", problems, figures)
 
 
