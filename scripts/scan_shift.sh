@@ -57,9 +57,10 @@ cat "$out/cells.v" "${hand_models[@]}" | sed -n 's/^module \([A-Za-z0-9_]*\).*/\
 missing=$(comm -23 "$out/used_cells.txt" "$out/model_cells.txt" | tr '\n' ' ')
 [ -z "$missing" ] || fail "no model for $missing"
 
-# expected lengths from the stitching record, and the scan flop count
+# expected lengths from the stitching record, and the scan flop count; the
+# spare flip-flops stay off the chains until a fix uses them
 plusargs=()
-flops=$(grep -cE '^ *SDFH[A-Za-z0-9_]* ' "$netlist")
+flops=$(grep -E '^ *SDFH[A-Za-z0-9_]* ' "$netlist" | grep -cvE '^ *SDFH[A-Za-z0-9_]* +spare_')
 plusargs+=("+flops=$flops")
 longest=0
 if [ -n "$record" ]; then
