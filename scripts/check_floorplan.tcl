@@ -315,9 +315,11 @@ check $power_pins_ok "supply pins on M7"
 # Each chain is traced from scan_in through buffers and inverters to
 # scan_out. It must stay in one clock domain, and a synchronizer's first
 # stage must be followed by its own second stage.
+# Spare flip-flops stay off the chains by plan; the spare check holds them.
 proc is_scan_flop {inst} {
     global scan_flop_to
-    return [string match $scan_flop_to* [[$inst getMaster] getName]]
+    return [expr {[string match $scan_flop_to* [[$inst getMaster] getName]]
+        && ![string match spare_* [$inst getName]]}]
 }
 
 proc is_repeater {inst} {
@@ -425,7 +427,8 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[is_scan_flop $inst]} {
         incr scan_flops
-    } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+    } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]
+              && ![string match spare_* [$inst getName]]} {
         incr plain_flops
     }
 }

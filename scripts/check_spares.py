@@ -190,6 +190,7 @@ class Plan:
         if self.bank_name.groups < 3:
             raise InputError(f"{settings.path}: bank_name needs groups for the half, pair and slot")
         self.west_width = settings.number("west_width")
+        self.row_end_length = settings.number("row_end_length")
         self.strap_clearance = settings.optional_number("spare_strap_clearance")
         self.reach = settings.optional_number("spare_reach")
 
@@ -528,9 +529,10 @@ def group_centres(plan, layout, masters):
             for row in range(rows):
                 centres.append((region, x_low + (column + 0.5) * step_x, (row + 0.5) * step_y))
 
-    # Central channel, groups moved clear of the power straps in the bus crossing between pairs 0_2 and 0_3
+    # Central channel, groups moved clear of the power straps in the bus crossing, from pair 0_2's
+    # east slot to the W2 fences
     try:
-        crossing_west, crossing_east = pair_boxes["0_2"]["1"][0], pair_boxes["0_3"]["0"][2]
+        crossing_west, crossing_east = pair_boxes["0_2"]["1"][0], east_start - plan.row_end_length
     except KeyError:
         raise InputError(f"{layout.path}: no bank pairs 0_2 and 0_3 to bound the bus crossing")
     straps = []

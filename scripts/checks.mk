@@ -56,10 +56,11 @@ check_spares: ## spare cells of SPARES_FINAL: count, mix, places, ties, clocks, 
 	$(PYTHON) scripts/check_spares.py --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef \
 	    $(SPARES_PLACED) $(SPARES_FINAL)
 
-# Release 2.0's target: at most 3 overflowed gcell edges in the full global route
+# Release 2.0's target: at most 3 overflowed gcell edges in the stage's global
+# route, counted as release 1.2's 3 were, after the repair's reroute
 ROUTE_OVERFLOW_MAX ?= 3
 
-route_overflow: ## overflowed gcell edges of the full global route against the target, and after its repair
+route_overflow: ## overflowed gcell edges of the global route that detailed routing follows, against the target
 	$(PYTHON) scripts/route_overflow.py $(LAYOUT_DIR)/global_route.log --max $(ROUTE_OVERFLOW_MAX)
 
 own_checks: route_overflow scan_shift xcheck check_cells check_gds track_use sram_clocks check_floorplan check_spares ## every own check

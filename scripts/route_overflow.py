@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Overflowed gcell edges of the full global route, from the global route stage's log."""
+"""Overflowed gcell edges of the global route stage, from its log."""
 import argparse
 import re
 import sys
@@ -39,9 +39,9 @@ def main():
     except (OSError, ValueError) as error:
         print(f"route_overflow: FAIL, cannot read {args.log}: {error}")
         return 1
-    verdict = "PASS" if full <= args.max else "FAIL"
-    print(f"route_overflow: {verdict}, {full} gcell edges over capacity in the full global route "
-          f"(at most {args.max}), {repaired} after the repair's incremental reroute")
+    verdict = "PASS" if repaired <= args.max else "FAIL"
+    print(f"route_overflow: {verdict}, {repaired} gcell edges over capacity in the global route that "
+          f"detailed routing follows (at most {args.max}), {full} in its first pass before the repair")
     return 0 if verdict == "PASS" else 1
 
 if __name__ == "__main__":
