@@ -242,7 +242,8 @@ Release 1.3: antenna mute ECO
 The change request for ``ANT_MUTE`` was reviewed once before it was filed
 (E1 to E5, fixed in the request), and the ECO's plan (Antenna mute, release
 1.3, in the implementation plan) was reviewed once from the specification and
-the plan alone (M1 to M8).
+the plan alone (M1 to M8). Release 2.0 retired the ECO's make targets from
+main; the rows below name them as they stand at release 1.3's commit.
 
 .. list-table::
    :header-rows: 1
@@ -373,3 +374,148 @@ the plan alone (M1 to M8).
      - The tables and the sum follow the built floorplan of release 1.2.
      - The floorplan check in CI, which holds the placed design to the
        floorplan settings.
+
+
+Release 2.0: full spin with spare cells
+---------------------------------------
+
+The change request for release 2.0 was reviewed once before it was filed
+(F1 to F5, fixed in the request). The plan's section for the release
+(Release 2.0, in the implementation plan) was reviewed once, from the
+specification, the interface specification and the plan alone, by a
+reviewer who had no part in it (S1 to S11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Power recovery takes touched paths to 14 ps and one spare gate costs
+       39 to 72 ps at SS, so a reach over every register had no solution.
+     - high
+     - The reach comes from a fix budget against the slack that the
+       configuration and control paths keep; the plan names the logic that
+       a metal-only fix cannot reach.
+     - The plan's budget and slack tables; the floorplan check's reach
+       measure on every layout.
+   * - F2
+     - With the design sources out of the lock, a later change of a
+       placement setting or of RTL, model and cases together would pass
+       and rebuild a database whose spares no longer match the shipped
+       base layers.
+     - high
+     - After the release the lock holds the design sources again; the
+       release record gives the hashes that a clean rebuild equals.
+     - ``signoff lock`` after the release; the clean rebuild's hashes in
+       the release record.
+   * - F3
+     - Folding the design patch would point ``design.json`` at a copy that
+       no longer exists.
+     - high
+     - Only the RTL, model and four-state patches are folded in.
+     - CI on a clean clone; sign-off's design check.
+   * - F4
+     - Release 1.3's skew came from the ECO's step that took the earliest
+       leaf's driver to RVT, which the request retires.
+     - high
+     - The routed ECO stage takes the earliest leaf's driver to a higher
+       threshold voltage where the spread needs it; spare flip-flops stay
+       off the extreme leaves; a goal holds the skew.
+     - Sign-off's goals check (``clock_skew_ns`` at most 35.5 ps).
+   * - F5
+     - The floorplan check read the placed DEF, so a spare resized later
+       would pass, and CI no longer ran sign-off's layout and timing checks.
+     - medium
+     - The spare check runs on the final DEF against the placed one; CI
+       runs ``make layout_checks``.
+     - CI, with the spare check seen failing on a removed and on a resized
+       spare.
+   * - S1
+     - The folded RTL loads 0 into ``ant_sample`` through its data input,
+       which release 1.3's ECO avoided by using the scan multiplexer;
+       release 1.2 kept 16 ps there, and a gate costs 15 to 20.
+     - high
+     - The request keeps the RTL byte for byte, so the full flow's
+       synthesis and repair close these paths like any other.
+     - Sign-off's slack check at SS on the release layout, and the worst
+       ``ant_sample`` and ``response_data`` paths in the spin's record.
+   * - S2
+     - The interface specification puts every flip-flop on a chain, while
+       the first plan left the 129 spare flip-flops off the chains.
+     - medium
+     - Tried and withdrawn: on the chains, sign-off's equivalence check
+       left 3 and 4 spare flip-flops undecided in two layouts, where it
+       proved them all off the chains. The spares stay off the chains,
+       the interface specification's scan rule names the function's
+       flip-flops, and a fix that uses a spare joins it to a chain.
+     - Sign-off's ``equiv`` check on the release layout; the scan shift
+       simulation through every chain; the plan's Connections section.
+   * - S3
+     - The budget's low end was 60 ps where its own rows give 53, and
+       two-gate fixes (a multiplexer) cost 80 to 90 ps.
+     - medium
+     - The budget reads 53 to 71 ps, 63 to 81 ps with the sign-off margin,
+       and the plan says which fixes fit which paths.
+     - The plan's budget table; the slack table from release 1.2's layout.
+   * - S4
+     - A group's one spare flip-flop cannot retime a datapath stage, which
+       would need a stage across a whole bus and change the latency.
+     - medium
+     - The claim is dropped; the MAC datapath, W1, W2 and the counters at
+       the recovery floor are listed as out of reach of a metal-only fix.
+     - The plan only.
+   * - S5
+     - The pattern alone does not bound the reach at 20 um: the gap beside
+       the crossing's strap pair and a pair channel's ends with the 4 um
+       placement tolerance reach 23 to 24 um.
+     - medium
+     - Groups beside the strap pair move out to 6 um from it instead of
+       being dropped; the plan states the pattern's bound; the check
+       measures every register.
+     - The floorplan check's reach measure, which fails above 20 um.
+   * - S6
+     - The section named goals without values, and release 1.3's area goal
+       fails on the spare area alone.
+     - medium
+     - The plan states every target, the area goal raised by the planned
+       spare area.
+     - Sign-off's goals check with ``signoff/bfw.toml``'s goals.
+   * - S7
+     - Spare flip-flops joined a leaf only after the tree, so placed
+       layouts held 129 unclocked registers.
+     - medium
+     - Their clock pins go to the ports' nets when they are placed.
+     - Sign-off's early check in CI on the placed DEF; sign-off's
+       ``equiv`` and ``structure`` checks.
+   * - S8
+     - Joining a leaf after the tree adds a few fF, which can move a leaf
+       by 1.5 to 2 ps and its slew past the sizing target.
+     - low
+     - The tree builder takes the spares as sinks; only a spare on an
+       extreme leaf moves.
+     - Sign-off's clocks check and the skew goal.
+   * - S9
+     - The crossing's density limit was described two ways, with no y
+       extent, and repair buffers may fill it again.
+     - low
+     - The plan gives the box and says that the limit holds in global
+       placement only.
+     - ``make route_overflow`` on every layout.
+   * - S10
+     - One tie cell drives 18 to 19 inputs, which the flow cannot split
+       since the spares are ``dont_touch``.
+     - low
+     - The plan states the fanout against the flow's limit of 32.
+     - Sign-off's electrical check (fanout).
+   * - S11
+     - Three ``clk_fh`` spare flip-flops seemed to stand south of the
+       ingress.
+     - low
+     - The plan gives where the ``clk_fh`` registers stand (y = 33 to
+       163 um), which covers those groups.
+     - The floorplan check's reach measure on every register.

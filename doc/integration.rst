@@ -11,8 +11,68 @@ interface specification.
 
 The figures below are from sign-off's recorded run of release 1.2 (commit
 b57ef8e) and from the hand-off views of the same layout. A figure from
-another run names that run. Release 1.3 changes only what the next section
-describes.
+another run names that run. Releases 1.3 and 2.0 change only what the next
+two sections describe.
+
+
+Release 2.0: full spin with spare cells
+---------------------------------------
+
+Release 2.0 has release 1.3's function exactly (``ID`` 0xBF70_0208,
+``ANT_MUTE`` at 0x0005) and was synthesized, placed and routed again from
+the RTL on the same outline and pins. Its hand-off LEF matches release 1.3's
+pin table in size, pins, pin shapes and pin order
+(``scripts/compare_lef_pins.py --table runs/pins-release-1.3.csv``, run by
+``make handoff_pins``), so a top built against release 1.3's LEF takes
+release 2.0's unchanged. The Liberty models have the same arcs with the new
+layout's port timing, and the GDS, netlists and SPEF are new throughout.
+The power grid and the reserved M7 tracks are as before.
+
+The block now holds 120 groups of spare cells for a fix in metal alone: in
+each group a scan flip-flop, a ``NAND2x2``, a ``NOR2x1``, two ``INVx2``, a
+``BUFx4``, an ``AO21x2``, an ``OA21x2``, an ``AO22x2`` (a multiplexer with one
+inverter) and a ``TIELOx1`` whose output holds the gates' inputs and the
+flip-flop's ``D`` low, all LVT. They stand on a 16 um grid in the west and
+east regions, in two rows along the central channel and three up each
+bank-pair channel, so that every register has a group within 20 um. Eleven
+west groups also hold a ``clk_fh`` or ``clk_reg`` flip-flop. Every instance
+and net of theirs begins with ``spare_``. Each spare flip-flop is clocked
+from a leaf of its clock, with its data and scan inputs tied low, and is on
+no scan chain, so the chains and the scan shift are as long as in release
+1.3.
+
+.. list-table:: Release 2.0 beside release 1.3 (sign-off's recorded runs)
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 2.0
+   * - power on the workload
+     - 155.0 mW
+     - 154.9 mW, 0.12 mW of it the spare flip-flops' clock pins
+   * - mean ``clk_core`` arrival at SS and FF
+     - 310.4 ps, 188.6 ps
+     - 308.9 ps, 188.7 ps
+   * - port registers from the mean
+     - 12.7 ps
+     - 13.9 ps
+   * - static IR drop, worst rail
+     - 2.20%
+     - 1.04%
+   * - standard-cell area
+     - 9,434.7 um2
+     - 9,550.6 um2, 149.2 of it spare cells
+
+A metal-only fix changes V1 to V6 and M2 to M7. It takes a spare's inputs
+off the group's tie net and onto the nets it needs, connects the spare's
+output, and reroutes those nets. Cells, their M1 and the fill stay where
+they are. A fix that uses a spare flip-flop rewires its ``D`` and its loads,
+keeps its clock leaf, and joins it to its domain's chain by ``SI`` and
+``SE`` between two neighbours. It is signed off like release
+1.3's ECO, with a ``[frozen]`` table that keeps every cell in place, and
+the block's views are written again. A fix fits where its path keeps the
+slack: about 63 to 81 ps for one gate within 20 um at SS, which the
+configuration paths have and the MAC datapath does not.
 
 
 Release 1.3: antenna mute
@@ -36,8 +96,8 @@ the ECO rerouted. The ports' timing, the clock pins and the power grid are
 as in release 1.2, so a top built against release 1.2's views takes release
 1.3's without change.
 
-Release 1.2's layout has no spare cells. A later change to the block can
-therefore not be made in metal alone; it needs new cells, as this ECO did.
+Release 1.2's layout has no spare cells, so release 1.3's change needed new
+cells; release 2.0 adds spare cells.
 
 
 Outline and pins
@@ -580,9 +640,10 @@ Liberty view for ``shift``.
 Open items
 ----------
 
-* Global routing leaves 3 gcell edges one track over the 25% derated
-  capacity (x = 30, 192 and 197 um). Detailed routing is clean, with 0
-  violations.
+* Release 2.0's global route leaves 3 gcell edges one track over the 25%
+  derated capacity after the stage's repair (4 in its first pass), beside
+  the bus crossing's middle M5 strap pair and in the west region. Detailed
+  routing is clean, with 0 violations.
 * Sign-off extracts each corner with the kit's rules cut to M1 to M7, and
   the hand-off SPEF and Liberty come from the same extraction. The kit has
   one set of rules, so no corner varies the wires.

@@ -519,6 +519,8 @@ Scan
 
 ``scan_en`` high selects shift. In functional mode it must be 0. There are
 16 chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 13 on ``clk_core``,
-chain 14 on ``clk_fh`` and chain 15 on ``clk_reg``. Every flip-flop is on a
-chain, and every clock gate is open while ``scan_en`` is high. In shift mode
+chain 14 on ``clk_fh`` and chain 15 on ``clk_reg``. Every flip-flop of the
+function is on a chain, and every clock gate is open while ``scan_en`` is
+high. From release 2.0 the layout also holds 131 spare flip-flops, which
+serve no function, have their inputs tied low and are on no chain. In shift mode
 all three clocks run at 100 MHz and the resets are held inactive.

@@ -1391,6 +1391,12 @@ What changes from release 1.3
      - the tree builder roots every gate's tree in a buffer (Tree behind the
        gates), and the routed ECO stage takes the earliest ``clk_core``
        leaf's driver to a higher threshold voltage where the spread needs it
+   * - pins
+     - placed by the pin placer within the edge regions of Pins and
+       keep-outs
+     - every signal pin where release 1.3's LEF has it, from the pin table
+       written from that LEF (the pin placer, given the new netlist, moved
+       233 of them)
    * - placement
      - release 1.2's
      - the bus crossing of the central channel held to 50% of cells during
@@ -1487,23 +1493,24 @@ The groups stand on a regular pattern, denser where the logic is:
    * - central channel (delay line, write bus)
      - two rows at y = 91.0 and 105.5 um, 16.6 um apart in x and staggered
        by half of it, none within 6 um of the bus crossing's M5 strap pair
-     - 22
+     - 24
    * - bank-pair channels (write registers, W1, write gates)
      - 3 up the middle of each of the 8 channels, 28 um apart
      - 24
    * - all
      -
-     - 118
+     - 120
 
 With one more flip-flop in the west region's groups that stand among the
-``clk_fh`` and ``clk_reg`` registers (8 and 3, see below), that is 1,191
-cells and 146.8 um2, 1.6% of release 1.3's 9,434.7 um2 of standard cells.
+``clk_fh`` and ``clk_reg`` registers (8 and 3, see below), that is 1,211
+cells and 149.2 um2, 1.6% of release 1.3's 9,434.7 um2 of standard cells.
 
 The crossing of the W1 to W2 buses over the central channel, between the
 last two pairs' channels, keeps one M5 strap pair, and global routing has the
 least horizontal room beside its stacked vias. On the first placed trials a
-group on either side of that pair added four overflowed edges there, so the
-two groups of the pattern that fall within 6 um of it are left out.
+group on either side of that pair added four overflowed edges there, so a
+group of the pattern that falls within 6 um of the pair moves out to 6 um
+from it.
 
 Reach
 ~~~~~
@@ -1528,7 +1535,7 @@ wire and one register pin, 4.1 fF):
    * - wire RC, both wires
      - 2
    * - one spare gate and its wires
-     - 60 to 71
+     - 53 to 71
 
 Power recovery after routing takes every path that it can touch down to
 14 ps of setup slack, so the slack that a path keeps depends on its kind.
@@ -1563,51 +1570,74 @@ extraction, gives:
      - 41.4
      - 36%
 
-A fix within 20 um then fits in almost every configuration path and in half
-of the control paths, with the 10 ps that sign-off asks for left over. That
-sets the reach at 20 um, measured from a register's centre to its group's
+A one-gate fix within 20 um needs 63 to 81 ps of slack with the 10 ps that
+sign-off asks for. It fits in almost every configuration path and in about
+half of the control paths (fewer for the AO21 end of the range). A
+multiplexer fix puts an inverter and an ``AO22`` in series, about 80 to
+90 ps with its wires, and fits the configuration paths alone. This sets
+the reach at 20 um, measured from a register's centre to its group's
 centre along x and y. The pattern's worst case is 16.2 um in the west and
 east grids, 15.5 um in the central channel away from the crossing's strap
 pair and 20 um in a pair channel. On the placed trials the farthest register
 stood 18.3 um (a W1 weight register at the edge of pair channel g3) and
-19.5 um (column 7's ``w3_mute``, in the bus crossing beside the groups that
-the strap pair leaves out) from its group. The floorplan check measures it
-on every layout and fails above 20 um. The MAC datapath,
-the control counters that power recovery took to the floor, and the W1 and
-W2 registers keep less slack than the budget: a metal-only fix there also
-needs the path retimed, for which the group's spare flip-flop serves.
+19.5 um (column 7's ``w3_mute``, in the bus crossing, when the groups
+beside the strap pair were left out) from its group. A group may stand up to 4 um
+from its pattern centre, so the pattern alone does not bound the reach at
+20 um everywhere (a pair channel's ends reach 24 um); the floorplan check
+measures every register of every layout and fails above 20 um.
+
+The MAC datapath, the W1 and W2 registers, and the control counters that
+power recovery took to the floor keep less slack than the budget, so a
+metal-only fix there is out of reach. Retiming such a path would take a
+stage across a whole bus (a 36-bit accumulator, or 32 bits of weight and
+sample with their valid bits) and change the latency that the interface
+specification states, which a group's one spare flip-flop cannot serve.
 
 Connections
 ~~~~~~~~~~~
 
-Each group's tie cell drives every input of the group, flip-flop ``D``,
-``SI`` and ``SE`` included, so no input floats and no spare switches.
-Outputs are left open. A spare flip-flop is a scan flip-flop, clocked and
-off every chain. Once the tree is built, each spare flip-flop joins the
-nearest leaf of its clock, so that a fix that uses it needs no clock wire.
-The group's own flip-flop takes ``clk_core``. The west region's groups at
-x = 8.1 um between y = 32 and 168 um also hold a ``clk_fh`` flip-flop (8
-groups, among the ingress FIFO's registers), and those at x = 24.3 um below
-y = 42 um a ``clk_reg`` flip-flop (3 groups, beside the register block's
-``clk_reg`` side), so that a fix in those domains needs no leaf or chain of
-another clock.
+Each group's tie cell drives every input of the group, the flip-flop's
+``D``, ``SI`` and ``SE`` included, so no input floats and no spare switches
+but the flip-flop's clock pin. Outputs are left open. A spare flip-flop is a
+scan flip-flop whose clock pin goes to its clock port's net when the group
+is placed, so that the tree builder gives it a leaf like any other register.
+It stays off the chains. A fix that uses it rewires ``D`` and its loads,
+and joins it to its domain's chain between two neighbours by ``SI`` and
+``SE`` (``scan_en``) in the same metal change.
 
-A spare flip-flop never joins a ``clk_core`` leaf that clocks a register
-within 2 ps of the earliest or the latest ``clk_core`` arrival at SS, since
-the skew target below has little room. Each one adds about 0.6 fF of pin
-and a few fF of wire to a leaf of 10 to 30 registers, well under a
-picosecond of arrival. The 129 spare flip-flops switch their clock pins
-every cycle and draw, by the Liberty, about 0.4 mW at TT with their
-wires, the one power cost of the spare cells besides leakage. They are off
-the chains, so the stuck-at faults of the spare cells are not tested; they
-serve no function until a fix uses them, and that fix joins the flip-flop
-to its domain's chain as it joins its logic.
+The first layouts put the spare flip-flops on the chains, as the interface
+specification's rule for the function's flip-flops reads. Sign-off's
+equivalence check then left the next states of 3 and 4 of the 131 spare
+flip-flops undecided in two layouts (a register with no counterpart in the
+synthesized netlist, whose next state is 0 only under ``scan_en`` held at
+0), where it proved every spare flip-flop off the chains. The spares
+therefore stay off the chains, and the interface specification says so.
+
+The group's own flip-flop takes ``clk_core``. The ``clk_fh`` registers of
+release 1.2 stand at x = 0 to 16 um and y = 33 to 163 um (the ingress FIFO),
+and the ``clk_reg`` registers at x = 16 to 30 um and y = 8 to 32 um. The
+west region's groups at x = 8.1 um between y = 32 and 168 um therefore also
+hold a ``clk_fh`` flip-flop (8 groups), and those at x = 24.3 um below
+y = 42 um a ``clk_reg`` flip-flop (3 groups), so that a fix in those domains
+uses a register on its own clock and chain (chains 14 and 15).
+
+The spare flip-flops hang on the ungated clock nets, so the tree builder
+puts them on leaves of ungated registers, never behind a clock gate. A spare
+that still lands on a ``clk_core`` leaf which clocks a register within 2 ps
+of the earliest or the latest ``clk_core`` arrival at SS moves to the
+nearest other leaf once the tree is built, since the skew target has little
+room. The 131 spare flip-flops switch their clock pins every cycle; the
+power check of the spin's sign-off run gives their cost, which the spin's
+record states beside the power goal. Being off the chains, the spare cells'
+stuck-at faults are not tested; they serve no function until a fix uses
+them, and the fix's own sign-off then covers the cells that it uses.
 
 Sign-off must stay clean with the spare cells in. The spare flip-flops are
-clocked, their data inputs are tied, and their outputs drive nothing, so
-sign-off finds no unclocked register and no unconstrained end. An entry in an
-``[[allow]]`` table, if sign-off asks for one, names only ``spare_*`` cells
-and gives this reason.
+clocked and their inputs are tied, so sign-off finds no unclocked register
+and no unconstrained end. An entry in
+an ``[[allow]]`` table, if sign-off asks for one, names only ``spare_*``
+cells and gives this reason. Each tie cell drives 20 inputs (23 with a
+domain flip-flop), under the flow's fanout limit of 32.
 
 Flow
 ~~~~
@@ -1619,7 +1649,27 @@ placement stage does, and puts each group at the first free sites within
 Every spare instance and net begins with ``spare_``. Every stage marks the
 spare cells and their tie nets ``dont_touch``, and the routed ECO's sizing
 and threshold-voltage loops skip them by name, so no repair, hold repair,
-power recovery or ECO sizes, buffers, moves or removes one.
+power recovery or ECO sizes, buffers, moves or removes one. Only the tree builder rewires a spare flip-flop's clock pin. The floorplan check holds the final
+layout's spare cells to the placed layout's list, cell by cell.
+
+The placer's density limit over the bus crossing covers x = 158.0 to
+207.2 um (from the third pair's channel to the W2 fences) and y = 85.0 to
+111.6 um (the central channel less the macro halo), at 50% of cells. It
+holds during global placement only. Repair, clock and hold buffers may
+fill it again, and the global route's overflow figure, which the flow
+checks on every layout, shows whether they did.
+
+Targets
+~~~~~~~
+
+Release 2.0 keeps release 1.3's targets, with the area goal raised by the
+planned spare area: power on the workload at most 156.4 mW; standard-cell
+area at most 9,480 + 149.2 = 9,629.2 um2 (and never above 9,670); setup at
+SS at least +10 ps; at most 1,000 hold cells; ``clk_core`` skew at SS no
+worse than release 1.2's 35.5 ps; every SRAM clock lead at least 5 ps inside
+its window; at most 3 overflowed gcell edges in the global route after the
+stage's repair, counted as release 1.2's were, with none the aim; static
+drop at most 3%; SLVT at most 25%.
 
 A later metal-only fix
 ~~~~~~~~~~~~~~~~~~~~~~

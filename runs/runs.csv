@@ -32,3 +32,10 @@ date,commit,run,stage,clk_core_wns_ps,clk_core_tns_ps,hold_wns_ps,overflow,drc,c
 2026-12-26,8aaf2bb,release 1.3 signoff --release (clean checkout),ECO routed and signed-off checks,13.3,0,1.9,0,0,59270,9434.7,SIGNOFF PASS (31 incl. record); release 1.3 signed off
 2026-12-26,9c7dacd,CI rehearsal (clean clone empty home),CI,,,,,,,,make ci passed in 38.5 minutes beside the clean make signoff; ECO function checks; ECO stage; two-step equivalence; layout checks on the ECO's layout
 2026-12-26,5d141df,CI rehearsal (clean clone empty home),CI,,,,,,,,make ci passed in 31.7 minutes on an otherwise idle machine
+2026-12-26,ea99eae (working tree),spin T1 spares on the pattern,global route,15.7,0,,99,,,,release 2.0 spin; spare flip-flops off the chains; central-channel bus crossing congested
+2026-12-26,ea99eae (copy),spin T2 no spare cells,global route,,,,32,,,,the folded mute logic alone overflows the crossing (38 in the first pass)
+2026-12-26,ea99eae (copy),spin T5 crossing held to 50% of cells,global route,16.0,0,4.2,0,,,,no channel spare groups east of x = 199 um
+2026-12-26,c98fa93 (working tree),spin T9 first candidate,routed and sign-off subset,14.1,0,2.3,3,,60289,9574.0,power 154.9 mW; skew 31.6 ps; IR 1.52%; spares off the chains
+2026-12-26,c5b3ec7 (working tree),spin T12 spares on the chains,routed and signed-off checks,14.2,0,2.6,2,0,,9583.5,whole run: equiv undecided on 4 spare flip-flops; skew 38.3 ps over the goal
+2026-12-26,c623c9c (working tree),spin T15 spares off chains and tree,routed and signed-off checks,14.0,0,1.9,3,0,59993,9569.3,whole run 28 checks passed; skew 25.3 ps; hand-off LEF off release 1.3's pins
+2026-12-26,0908589 (working tree),spin T19 release 1.3's pins,routed and signed-off checks,13.2,0,1.3,3,0,59879,9550.6,release 2.0 record run: SIGNOFF PASS (29); overflow 3 after the repair and 4 in the first pass
