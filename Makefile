@@ -98,6 +98,8 @@ bumps: finish ## regenerate signoff/bumps.toml from the final DEF
 # sign-off's timing of a copy with grounded wires on every reserved M7 track, and
 # the own check of setup with those wires switching against the block
 SIGNOFF_CONFIG ?= signoff/bfw.toml
+# Release 2.0's target: no worse than release 1.3's +7.4 ps with the coupling counted twice
+RESERVED_MIN_SETUP ?= 7.4
 RESERVED_DIR ?= $(BUILD)/reserved
 RESERVED_OUT ?= $(BUILD)/signoff_reserved
 
@@ -110,7 +112,7 @@ reserved_timing_run:
 	python3 scripts/fill_reserved_tracks.py --own-nets $(LAYOUT_DIR)/final.def $(RESERVED_DIR)/filled_nets.def
 	python3 scripts/reserved_coupling.py --pnr "$(PNR)" --openroad "$(OPENROAD)" --platform $(PLATFORM_DIR) --sdc $(SDC_FUNC) \
 	    --routed $(LAYOUT_DIR)/final.def --filled $(RESERVED_DIR)/filled_nets.def --out $(RESERVED_DIR)/coupling \
-	    --factor $(or $(MILLER_FACTOR),2)
+	    --factor $(or $(MILLER_FACTOR),2) --min-setup $(RESERVED_MIN_SETUP)
 
 # whole sign-off, outside CI
 .PHONY: signoff bumps reserved_timing reserved_timing_run

@@ -121,6 +121,8 @@ def main():
     parser.add_argument("--filled", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--factor", type=float, default=2.0)
+    parser.add_argument("--min-setup", type=float, default=0.0,
+                        help="least setup slack at SS in ps with the coupling scaled by --factor")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
 
@@ -155,8 +157,9 @@ def main():
         check = f"{'setup' if side == 'max' else 'hold'} {corner.upper()}"
         print(f"{label:<18}{check:<10}{worst:>+9.1f}{total:>11.1f}{failing:>9}  {pin}")
         judged = (side == "min") or (name == f"filled_x{args.factor:g}_ss_setup")
-        if judged and worst < 0:
-            failed.append(f"{check} with {label} misses by {-worst:.1f} ps at {pin}")
+        floor = args.min_setup if side == "max" else 0.0
+        if judged and worst < floor:
+            failed.append(f"{check} with {label} is {worst:+.1f} ps, under {floor:+.1f} ps, at {pin}")
     # endpoints that lose most to the switching buses
     empty = endpoint_slacks(args.out / "routed_ss_setup.ends")
     switching = endpoint_slacks(args.out / f"filled_x{args.factor:g}_ss_setup.ends")
@@ -167,7 +170,8 @@ def main():
 
     if failed:
         sys.exit("reserved_coupling: FAIL, " + "; ".join(failed))
-    print(f"reserved_coupling: PASS, setup at SS met with coupling x {args.factor:g}, hold at FF met")
+    print(f"reserved_coupling: PASS, setup at SS at least {args.min_setup:+.1f} ps with coupling "
+          f"x {args.factor:g}, hold at FF met")
 
 
 if __name__ == "__main__":
