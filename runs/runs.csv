@@ -39,3 +39,5 @@ date,commit,run,stage,clk_core_wns_ps,clk_core_tns_ps,hold_wns_ps,overflow,drc,c
 2026-12-26,c5b3ec7 (working tree),spin T12 spares on the chains,routed and signed-off checks,14.2,0,2.6,2,0,,9583.5,whole run: equiv undecided on 4 spare flip-flops; skew 38.3 ps over the goal
 2026-12-26,c623c9c (working tree),spin T15 spares off chains and tree,routed and signed-off checks,14.0,0,1.9,3,0,59993,9569.3,whole run 28 checks passed; skew 25.3 ps; hand-off LEF off release 1.3's pins
 2026-12-26,0908589 (working tree),spin T19 release 1.3's pins,routed and signed-off checks,13.2,0,1.3,3,0,59879,9550.6,release 2.0 record run: SIGNOFF PASS (29); overflow 3 after the repair and 4 in the first pass
+2026-12-26,0908589,CI rehearsal (clean clone empty home),CI,,,,,,,,make ci passed in 26.4 minutes beside the clean make signoff and two DRC draws; layout byte for byte the recorded one
+2026-12-26,c285da7,release 2.0 make signoff and signoff --release (clean checkout),routed and signed-off checks,13.2,0,1.3,3,0,59879,9550.6,SIGNOFF PASS (30 incl. record) in both; layout byte for byte; reserved-track coupling x2 +6.9 ps against +7.4: release not signed off
