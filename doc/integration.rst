@@ -62,6 +62,12 @@ no scan chain, so the chains and the scan shift are as long as in release
    * - standard-cell area
      - 9,434.7 um2
      - 9,550.6 um2, 149.2 of it spare cells
+   * - setup at SS with the reserved tracks switching (coupling x 2)
+     - +7.4 ps
+     - +6.9 ps, into row 0 pair 3's write address
+   * - hand-off Liberty against the flat block, SS and FF
+     - within 4.21 and 3.77 ps
+     - within 4.45 and 4.14 ps
 
 A metal-only fix changes V1 to V6 and M2 to M7. It takes a spare's inputs
 off the group's tie net and onto the nets it needs, connects the spare's
