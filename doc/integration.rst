@@ -95,7 +95,8 @@ reads 0 and ignores writes. ``rst_core_n`` clears ``ANT_MUTE``, and
 
 The block's outline, pins and pin shapes are unchanged: release 1.3's LEF
 equals release 1.2's but for the header line that names its source
-(``scripts/compare_lef_pins.py``, run by ``make ant_mute_handoff``). The
+(``scripts/compare_lef_pins.py``, run by release 1.3's ``make
+ant_mute_handoff``). The
 Liberty models have the same arcs, with port timing from the new layout.
 The GDS, the netlists and the SPEF hold 525 more cells and the nets that
 the ECO rerouted. The ports' timing, the clock pins and the power grid are
