@@ -41,3 +41,4 @@ date,commit,run,stage,clk_core_wns_ps,clk_core_tns_ps,hold_wns_ps,overflow,drc,c
 2026-12-26,0908589 (working tree),spin T19 release 1.3's pins,routed and signed-off checks,13.2,0,1.3,3,0,59879,9550.6,release 2.0 record run: SIGNOFF PASS (29); overflow 3 after the repair and 4 in the first pass
 2026-12-26,0908589,CI rehearsal (clean clone empty home),CI,,,,,,,,make ci passed in 26.4 minutes beside the clean make signoff and two DRC draws; layout byte for byte the recorded one
 2026-12-26,c285da7,release 2.0 make signoff and signoff --release (clean checkout),routed and signed-off checks,13.2,0,1.3,3,0,59879,9550.6,SIGNOFF PASS (30 incl. record) in both; layout byte for byte; reserved-track coupling x2 +6.9 ps against +7.4: release not signed off
+2026-12-26,3db9b04,CI rehearsal (clean clone empty home),CI,,,,,,,,make ci passed in 23.8 minutes; layout byte for byte the recorded one; sign-off's layout and timing checks on it passed
