@@ -52,22 +52,23 @@ no scan chain, so the chains and the scan shift are as long as in release
      - 154.9 mW, 0.12 mW of it the spare flip-flops' clock pins
    * - mean ``clk_core`` arrival at SS and FF
      - 310.4 ps, 188.6 ps
-     - 308.9 ps, 188.7 ps
+     - 309.5 ps, 189.2 ps
    * - port registers from the mean
      - 12.7 ps
-     - 13.9 ps
+     - 14.2 ps
    * - static IR drop, worst rail
      - 2.20%
      - 1.04%
    * - standard-cell area
      - 9,434.7 um2
-     - 9,550.6 um2, 149.2 of it spare cells
+     - 9,551.8 um2, 149.2 of it spare cells
    * - setup at SS with the reserved tracks switching (coupling x 2)
      - +7.4 ps
-     - +6.9 ps, into row 0 pair 3's write address
+     - +13.1 ps (the first release layout, commit 0908589: +6.9 ps,
+       into row 0 pair 3's write address)
    * - hand-off Liberty against the flat block, SS and FF
      - within 4.21 and 3.77 ps
-     - within 4.45 and 4.14 ps
+     - within 4.43 and 4.12 ps
 
 A metal-only fix changes V1 to V6 and M2 to M7. It takes a spare's inputs
 off the group's tie net and onto the nets it needs, connects the spare's
@@ -292,7 +293,11 @@ couplings doubled, the same as on its own extraction with the tracks empty
 (+10.1 ps at the same clock-gate enable). That own check extracts with
 OpenROAD as sign-off does, but keeps every coupling, and reads setup 3.3 ps
 below sign-off's +13.4 ps on the empty tracks (run record "Reserved M7
-tracks switching against the block").
+tracks switching against the block"). From release 2.0 the routed ECO
+repairs setup and recovers power on that timing with the couplings doubled,
+so a chip bus that switches against the block costs no path its margin:
+release 2.0 reads +14.3 ps at SS and +1.06 ps at FF with grounded wires,
+and +13.1 ps at SS with the couplings doubled.
 
 
 Power and bumps

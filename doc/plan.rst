@@ -1659,6 +1659,18 @@ holds during global placement only. Repair, clock and hold buffers may
 fill it again, and the global route's overflow figure, which the flow
 checks on every layout, shows whether they did.
 
+The routed ECO times setup at SS with the chip's buses on the reserved M7
+tracks switching against the block. Each of its extractions also extracts a
+copy of the routed DEF with a wire on every reserved track, keeps every
+coupling, and grounds each coupling of a block net to those wires at twice
+its value (``eco_reserved_factor``), as the reserved-track check counts it;
+hold at FF reads the DEF as it is. The first candidate's ECO timed setup on
+empty tracks only, and its power recovery left the write-address and
+slot-select buses of row 0's pairs, which run up the pair channels under
+the reserved tracks, 14 ps that the coupling took back twice over (+6.9 ps
+with the coupling counted twice, against release 1.3's +7.4 ps). With the
+coupled timing the ECO keeps the setup floor on those paths as well.
+
 Targets
 ~~~~~~~
 
@@ -1669,7 +1681,8 @@ SS at least +10 ps; at most 1,000 hold cells; ``clk_core`` skew at SS no
 worse than release 1.2's 35.5 ps; every SRAM clock lead at least 5 ps inside
 its window; at most 3 overflowed gcell edges in the global route after the
 stage's repair, counted as release 1.2's were, with none the aim; static
-drop at most 3%; SLVT at most 25%.
+drop at most 3%; SLVT at most 25%; setup at SS with the coupling to the
+reserved M7 tracks counted twice no worse than release 1.3's +7.4 ps.
 
 A later metal-only fix
 ~~~~~~~~~~~~~~~~~~~~~~

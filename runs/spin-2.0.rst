@@ -220,11 +220,82 @@ floorplan now places every signal pin from the table, and with release
 route that detailed routing follows, after the stage's repair, as release
 1.2's 3 edges were counted; the route's first pass is given beside it.
 
+Reserved-track coupling
+-----------------------
+
+The first release layout (T19, commit 0908589, ``final.def`` sha256
+1b69931bba69) passed sign-off, also under ``--release``, but missed one
+target that only the project's own check measures: with the coupling to the
+chip's reserved M7 tracks counted twice, setup at SS was +6.9 ps against
+release 1.3's +7.4 ps (``make reserved_timing``; +9.9 ps counted once,
++10.5 ps on empty tracks in the same timer). The worst path ran from
+``u_expander.write_bundle[6]`` in the west region to
+``u_banks.g_row[0].u_row.g_pair[3].write_address[6]`` through three
+``INVx1`` and a ``BUFx2`` over some 360 um of wire; the net behind the
+second inverter runs 120 um up the pair channel on M5 and 38 um on M7
+beside the reserved tracks, with 1.87 fF of its 21.4 fF coupled to them.
+The write-address and slot-select registers of row 0's pairs lost 27 to
+28 ps with the coupling counted twice, the most of any endpoint. Cause:
+the routed ECO repaired setup and recovered power on empty tracks, so it
+took these paths down to its 14 ps floor and the coupling took back more
+than that.
+
+Attempt 1 (commit a5b80a5): the routed ECO times setup at SS on the
+coupling that the check counts. Each of its extractions also extracts a
+copy of the DEF with a wire on every reserved track, every coupling kept,
+and grounds each coupling of a block net to those wires at twice its value
+(``scripts/fold_reserved_coupling.py``); hold at FF reads the DEF as it
+is. The earlier stages are unchanged, so the layout up to detailed routing
+is T19's. Setup repair, power recovery and the rounds' floor then hold
+these paths as they hold the others. Timed on release 2.0's first layout,
+the folded SPEF gave the check's +6.90 ps at the same endpoint, so the ECO
+sees what the check judges.
+
+.. list-table:: Attempt 1 against the first release layout
+   :header-rows: 1
+
+   * - figure
+     - first layout (0908589)
+     - attempt 1 (a5b80a5)
+   * - setup at SS, coupling x 2 (own check)
+     - +6.9 ps (row 0 pair 3's write address)
+     - +13.1 ps (``g_column[6].u_column.g_part[1].m1_row0[10]``, MAC
+       column 6)
+   * - setup at SS, coupling x 1 / empty tracks (own check)
+     - +9.9 / +10.5 ps
+     - +13.0 / +13.2 ps
+   * - sign-off with grounded wires on the reserved tracks: setup, hold
+     - +12.6, +1.4 ps
+     - +14.3, +1.06 ps
+   * - sign-off: setup at SS, hold
+     - +13.2, +1.3 ps
+     - +14.3, +0.96 ps
+   * - power on the workload
+     - 154.9 mW
+     - 154.9 mW
+   * - standard-cell area, placed cells
+     - 9,550.6 um2, 59,879
+     - 9,551.8 um2, 59,880
+   * - hold cells
+     - 435
+     - 435
+   * - ``clk_core`` skew
+     - 29.6 ps
+     - 28.6 ps
+   * - the ECO's rounds
+     - 3 (setup 9.2 and 10.8 ps before rounds 2 and 3)
+     - 3 (coupled setup 5.9 and 11.9 ps before rounds 2 and 3, 13.1 ps
+       after)
+
+The endpoints that lose most to the coupling are still row 0's write
+addresses (up to 30.5 ps), but their paths now keep 44 ps and more with
+it. The target was met at the first attempt, so no second one was made.
+
 Figures
 -------
 
-Sign-off's recorded run of the release layout (commit 0908589, ``final.def``
-sha256 1b69931bba69) ended SIGNOFF PASS with 29 checks passed
+Sign-off's recorded run of the release layout (commit a5b80a5, ``final.def``
+sha256 aabf989a3c14) ended SIGNOFF PASS with 29 checks passed
 (``runs/signoff-excerpt-2.0.txt``, worst paths in
 ``runs/paths-excerpt-2.0.txt``). Cells, area and power are given with the
 spare cells and without them; sign-off's power check gives the spare cells
@@ -240,11 +311,11 @@ group table of ``make power_table`` is in ``build/power``.
      - target
    * - placed cells
      - 59,270
-     - 59,879 (58,668 without the 1,211 spares)
+     - 59,880 (58,669 without the 1,211 spares)
      -
    * - standard-cell area (um2)
      - 9,434.7
-     - 9,550.6 (9,401.4 without 149.2 of spares)
+     - 9,551.8 (9,402.6 without 149.2 of spares)
      - 9,629.2, and 9,670 in all
    * - power on the workload (mW)
      - 155.0
@@ -252,11 +323,11 @@ group table of ``make power_table`` is in ``build/power``.
      - 156.4
    * - setup WNS at SS (ps)
      - +13.3
-     - +13.2
+     - +14.3
      - +10
    * - hold WNS, worst of SS and FF (ps)
      - +1.9
-     - +1.3
+     - +0.96
      - met
    * - hold cells
      - 453
@@ -264,19 +335,19 @@ group table of ``make power_table`` is in ``build/power``.
      - 1,000
    * - ``clk_core`` skew, largest over corners (ps)
      - 33.1
-     - 29.6
+     - 28.6
      - 35.5
    * - mean ``clk_core`` arrival at SS (ps)
      - 310.4
-     - 308.9
+     - 309.5
      -
    * - port registers from the mean (ps)
      - 12.7
-     - 13.9
+     - 14.2
      - 35.45
    * - SRAM clock leads at SS and FF (ps)
      - 99.3 to 125.2, 49.6 to 72.9
-     - 104.3 to 123.6, 55.1 to 73.3
+     - 105.1 to 124.4, 55.8 to 73.9
      - inside 70 to 155 and 40 to 150 by 5
    * - clock-tree buffers
      - 806
@@ -288,7 +359,7 @@ group table of ``make power_table`` is in ``build/power``.
      - 3%
    * - SLVT share of cells
      - 6.7%
-     - 6.7%
+     - 6.8%
      - 25%
    * - overflowed gcell edges
      - 0 in the ECO's incremental route (3 in release 1.2)
@@ -302,5 +373,6 @@ group table of ``make power_table`` is in ``build/power``.
 The drop halved because the crossing's strap pair now stands at its middle,
 so the crossing's rails are fed from pairs about 19 um apart instead of
 29 um. The spare flip-flops keep 5 ps off both ends of the ``clk_core`` spread.
-The routed ECO's earliest-leaf step found the earliest leaf only 1.7 ps
-ahead of the next one and left its driver as it was.
+The routed ECO's earliest-leaf step found the earliest leaf only 1.2 ps
+ahead of the next one (1.7 ps on the first layout) and left its driver as
+it was.
