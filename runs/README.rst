@@ -78,3 +78,14 @@ that decided something.
        ``signoff-excerpt-1.3.txt``
      - the release 1.3 runs from a clean checkout, with the worst paths and
        the summary of its recorded sign-off run
+   * - ``spin-2.0.rst``, ``pins-release-1.3.csv``
+     - the release 2.0 spin: sources against release 1.3's, the spare cells
+       as built, the closure trials, failed ones included, the reserved-track
+       coupling miss of the first layout and the attempt that met it, and the
+       figures against release 1.3; the pin table of release 1.3's LEF that
+       release 2.0's LEF is held to
+   * - ``release-2.0.rst``, ``paths-excerpt-2.0.txt``,
+       ``signoff-excerpt-2.0.txt``, ``drc-windows-unchecked-2.0.txt``
+     - the release 2.0 runs from a clean checkout, with the worst paths, the
+       summary of its recorded sign-off run and the DRC windows that no draw
+       checked

@@ -42,3 +42,6 @@ date,commit,run,stage,clk_core_wns_ps,clk_core_tns_ps,hold_wns_ps,overflow,drc,c
 2026-12-26,0908589,CI rehearsal (clean clone empty home),CI,,,,,,,,make ci passed in 26.4 minutes beside the clean make signoff and two DRC draws; layout byte for byte the recorded one
 2026-12-26,c285da7,release 2.0 make signoff and signoff --release (clean checkout),routed and signed-off checks,13.2,0,1.3,3,0,59879,9550.6,SIGNOFF PASS (30 incl. record) in both; layout byte for byte; reserved-track coupling x2 +6.9 ps against +7.4: release not signed off
 2026-12-26,3db9b04,CI rehearsal (clean clone empty home),CI,,,,,,,,make ci passed in 23.8 minutes; layout byte for byte the recorded one; sign-off's layout and timing checks on it passed
+2026-12-26,a5b80a5 (working tree),release 2.0 attempt 1: routed ECO timed with the reserved-track coupling x2,routed and signed-off checks,14.3,0,0.96,3,0,59880,9551.8,release 2.0 record run: SIGNOFF PASS (29); reserved-track coupling x2 +13.1 ps (first layout +6.9; target +7.4); power 154.89 mW unchanged
+2026-12-26,0166c52,release 2.0 make signoff and signoff --release (clean checkout),routed and signed-off checks,14.3,0,0.96,3,0,59880,9551.8,SIGNOFF PASS (30 incl. record) in both; layout byte for byte; reserved-track and own checks pass; make signoff 52 minutes
+2026-12-26,a431f9b,CI rehearsal (clean clone empty home),CI,,,,,,,,make ci passed in 25.0 minutes beside the --release run; layout byte for byte the recorded one
