@@ -384,8 +384,8 @@ holds the read data in that cycle (0 for a write). An access takes about six
    * - 0x0000
      - ``ID``
      - read
-     - 0xBF70_0200 + ``N_ANT`` from release 1.3, 0xBF70_0100 + ``N_ANT``
-       before
+     - 0xBF70_0300 + ``N_ANT`` from release 2.1, 0xBF70_0200 + ``N_ANT``
+       from release 1.3, 0xBF70_0100 + ``N_ANT`` before
      - block identifier, version and ``N_ANT``
    * - 0x0001
      - ``LAYERS``
@@ -406,7 +406,8 @@ holds the read data in that cycle (0 for a write). An access takes about six
      - ``STATUS``
      - read, write 1 to clear
      - 0
-     - bit 0: a configuration write was refused
+     - bit 0: a configuration write was refused; from release 2.1, bits 4:1:
+       sticky event flags (see Event flags)
    * - 0x0005
      - ``ANT_MUTE``
      - read, write
@@ -450,6 +451,39 @@ tell from the version in ``ID`` whether ``ANT_MUTE`` is present.
 
 A counter that is written and counts in the same cycle reads 0 afterwards.
 
+Event flags
+~~~~~~~~~~~
+
+From release 2.1, ``STATUS`` bits 1 to 4 are sticky flags of the four
+counted events, so that software can learn that something went wrong
+without reading and clearing the counters.
+
+.. list-table:: Event flags
+   :header-rows: 1
+
+   * - bit
+     - set by
+   * - 1
+     - every event that ``LATE_COUNT`` counts
+   * - 2
+     - every event that ``MISSING_COUNT`` counts
+   * - 3
+     - every event that ``DROP_COUNT`` counts
+   * - 4
+     - every event that ``RESET_COUNT`` counts
+
+A flag is set by each such event, also by one that its counter cannot count
+because the counter is saturated at 0xFFFF or is cleared by a write in the
+same core cycle. Writing 1 to a flag clears it and writing 0 leaves it, so a
+write of 0x02 clears bit 1 alone. An event in the same core cycle as the
+clear leaves the flag set, so no event is lost. Bit 0 keeps its meaning.
+
+The flags are registers of the core domain. A read of ``STATUS`` returns
+the flags as they stood at the start of the core cycle in which the read is
+taken, so an event in that cycle shows in the next read. A write and a read
+of ``STATUS`` never meet, because the register port takes one access at a
+time. Software tells from ``ID`` (0xBF70_03xx) that the flags are present.
+
 The beam table is kept in SRAM and is not cleared by any reset. A beam
 window write is a read-modify-write of one half of the beam's entry. A beam
 that a section reads while the host writes it gives the section either the
@@ -471,18 +505,21 @@ blocked ports are ready again by then.
      - keeps
      - ports held
    * - ``rst_core_n``
-     - registers and counters (``ANT_MUTE`` among them from release 1.3),
+     - registers and counters (``ANT_MUTE`` among them from release 1.3, the
+       ``STATUS`` event flags from release 2.1),
        slot states, the IQ and antenna pipelines, the
        section in the expander, the core side of both crossings
      - SRAM contents
      - ``iq_ready``, ``sec_tready`` and ``reg_ack`` low
    * - ``rst_fh_n``
      - the fronthaul side of the section crossing and the section in flight
-     - everything in the core domain, ``ANT_MUTE`` included
+     - everything in the core domain, ``ANT_MUTE`` and the event flags
+       included
      - ``sec_tready`` low
    * - ``rst_reg_n``
      - the register side of the register crossing and the access in flight
-     - everything in the core domain, ``ANT_MUTE`` included
+     - everything in the core domain, ``ANT_MUTE`` and the event flags
+       included
      - ``reg_ack`` low
 
 No port accepts a transfer while the logic behind it is in reset. The two
@@ -492,7 +529,8 @@ resets have been released.
 
 The fronthaul source shares ``rst_fh_n``, so after ``rst_fh_n`` the first
 beat is a header. The section that was in flight is dropped and counted in
-``RESET_COUNT``; weights it had written stay. After ``rst_core_n`` alone the
+``RESET_COUNT`` (from release 2.1 it also sets ``STATUS`` bit 4); weights it
+had written stay. After ``rst_core_n`` alone the
 source may be in mid-section, so the block discards beats up to and including
 the next ``sec_tlast`` unless the last beat it accepted before the reset was
 a ``sec_tlast``. Sections already accepted and not yet written are lost.

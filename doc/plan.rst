@@ -1695,3 +1695,360 @@ to the leaf of its neighbours by a clock wire, and joins its domain's chain
 between two neighbours by its ``SI`` and ``SE`` (``scan_en``) wires. The fix
 is signed off as release 1.3 was, with a ``[frozen]`` table that keeps every
 cell, the spare cells included, in place.
+
+STATUS event flags (release 2.1)
+--------------------------------
+
+Release 2.1 adds four sticky event flags to ``STATUS`` (interface
+specification, Event flags) and reads 0xBF70_0300 + ``N_ANT`` from ``ID``.
+The change is made in metal alone on release 2.0's routed database as make
+rebuilds it (final DEF aabf989a3c14): every cell keeps its master, place and
+threshold voltage, the fill stays, and only spare cells take the new
+function. The frozen RTL and scripts stay as they are. The RTL, model and
+case changes are patches in ``eco/``, which make applies to a copy under
+``build/status``, and the ECO is a script on the routed database.
+
+RTL change
+~~~~~~~~~~
+
+``bfw_regs`` gets a four-bit register ``status_flags`` on ``clk_core``,
+without a clock gate:
+
+.. code-block:: systemverilog
+
+   flag_events = {reset_increment, drop_increment, missing_increment, |late_increment};
+   flag_clears = (register_write && access_address == ADDRESS_STATUS) ? access_data[4:1] : 4'd0;
+   status_flags <= core_reset ? '0 : flag_events | (status_flags & ~flag_clears);
+
+The increments are the counters' own inputs, so a flag sees every event that
+its counter counts, also when the counter is saturated or cleared in the same
+cycle, and an event wins over a clear. ``STATUS`` reads
+``{27'd0, status_flags, status_refused}``, and ``IDENTIFIER`` becomes
+0xBF70_0300 + ``N_ANT``, which sets bit 8 of an ``ID`` read. The patched RTL
+synthesizes to 51,885 cells and 11,370 registers (four more than release
+2.0); it is the reference of sign-off's equivalence check, not a layout.
+
+Gate-level change
+~~~~~~~~~~~~~~~~~
+
+The synthesized netlist holds no single net for a ``STATUS`` write or read,
+so the change builds them from decodes that exist. The nets below were found
+on release 2.0's final netlist by their function: the register outputs of
+``bfw_regs`` and the increment registers were given random and biased values
+(addresses 0 to 0xB and beam addresses), every net in the fan-in of a
+``bfw_regs`` register was evaluated from the cells' Liberty functions, and
+each wanted function and its complement were looked up.
+
+.. list-table:: Existing nets that the change taps
+   :header-rows: 1
+
+   * - function
+     - net (driver)
+   * - ``access_address == 0x0004``
+     - ``_034282_`` (``AND4x1`` R)
+   * - ``access_address == 0x0000``
+     - ``_034427_`` (``AND4x1`` R)
+   * - ``register_write`` (write in ``BRIDGE_ACCESS``, not the beam window)
+     - ``_021508_`` (``INVx1`` R)
+   * - ``bridge_state[1]`` (``BRIDGE_BEAM``)
+     - ``net9267`` (``INVx1`` R)
+   * - ``access_write``
+     - ``net3655`` (``INVx1`` R)
+   * - ``access_data[1]``, ``access_data[2]``
+     - ``_021100_``, ``_021101_`` (``INVx1`` R)
+   * - ``!access_data[3]``, ``!access_data[4]``
+     - ``access_data[3]``, ``access_data[4]`` register outputs
+   * - ``late_increment[0]``
+     - ``_020866_`` (``INVx1`` R)
+   * - ``!late_increment[1]``, ``!missing_increment``, ``!drop_increment``, ``!reset_increment``
+     - the increment registers' outputs
+   * - ``!core_reset``
+     - ``net8105`` (``INVx1`` R, the register block's reset leaf)
+   * - ``response_data`` bits 1 to 4 and 8, next value
+     - ``_052041_``, ``_052042_``, ``_052044_``, ``_052045_``, ``_057958_``
+
+A read loads ``response_data`` through a clock gate that opens on
+``access_done``, so the new read term only needs to be right when the gate
+is open. It is ``!access_write && !bridge_state[1] && address`` and the flag,
+ORed into the old next value of the bit: in ``BRIDGE_ACCESS`` it adds the
+flag to a ``STATUS`` read, and in ``BRIDGE_BEAM`` it is 0. The decode
+``!bridge_state[1]`` is used rather than ``bridge_state[0]``, whose nets keep
+only 23 ps (below). Each flag's next state is built as
+``(event | flag & !clear) & !core_reset``, with ``clear = status_write &
+access_data[k]``. The cells are the spare groups' own types. ``lo`` is the
+group's tie net, which also turns an ``AO21`` or ``OA21`` into an AND.
+
+.. list-table:: Functions and the spare cells that take them
+   :header-rows: 1
+
+   * - function
+     - cell
+     - inputs
+   * - ``read_select = !bridge_state[1] & !access_write``
+     - ``spare_013_nor2_0``
+     - ``net9267``, ``net3655``
+   * - ``id_read`` (two cells)
+     - ``spare_013_nand2_0``, ``spare_013_inv_0``
+     - ``_034427_``, ``read_select``
+   * - tie high for the OR below
+     - ``spare_013_inv_1``
+     - ``spare_013_lo``
+   * - ``response_data[8]`` next: ``old | id_read``
+     - ``spare_013_oa21_0``
+     - ``_057958_``, ``id_read``, high
+   * - ``status_read`` (two cells)
+     - ``spare_014_nand2_0``, ``spare_014_inv_0``
+     - ``_034282_``, ``read_select``
+   * - ``response_data[k]`` next: ``old | status_read & flag_k``
+     - ``spare_014_ao21_0`` (bit 1), ``spare_014_ao22_0`` (bit 2), ``spare_013_ao21_0`` (bit 3), ``spare_013_ao22_0`` (bit 4)
+     - ``status_read``, ``flag_k``, old next value
+   * - ``status_write = register_write & address 0x0004``
+     - ``spare_014_oa21_0``, buffered by ``spare_013_buf_0``
+     - ``_021508_``, ``lo``, ``_034282_``
+   * - ``access_data[3]``, ``access_data[4]`` (inverted register outputs)
+     - ``spare_014_inv_1``, ``spare_012_inv_0``
+     - register outputs
+   * - ``!core_reset`` buffered
+     - ``spare_014_buf_0``
+     - ``net8105``
+   * - bit 1 (late): event ``= late_increment[0] | late_increment[1]``
+     - ``spare_002_inv_0``, ``spare_002_nand2_0``
+     - ``_020866_``, ``!late_increment[1]``
+   * - bits 2, 3, 4: event ``= !(!increment)``
+     - ``spare_000_inv_0``, ``spare_001_inv_0``, ``spare_015_inv_0``
+     - increment register outputs
+   * - ``clear_k = status_write & access_data[k]``
+     - ``ao22_0`` of groups 002, 000, 001, 015 (bits 1 to 4)
+     - ``status_write``, ``access_data[k]``, ``lo``
+   * - ``hold_k = flag_k & !clear_k``
+     - ``nor2_0`` of the same groups
+     - flag register output, ``clear_k``
+   * - ``next_k = (event_k | hold_k) & !core_reset``
+     - ``oa21_0`` of the same groups
+     - ``event_k``, ``hold_k``, buffered ``!core_reset``
+   * - ``flag_k`` (for the read)
+     - ``inv_1`` of the same groups
+     - flag register output
+   * - flag registers, bits 1 to 4
+     - ``spare_001_dff_0``, ``spare_000_dff_0``, ``spare_013_dff_0``, ``spare_012_dff_0``
+     - ``next_k``
+
+Seven groups are used (000, 001, 002, 012, 013, 014, 015), all within 30 um
+of the register block (x = 14 to 30 um, y = 6 to 43 um) or of the increment
+registers (x = 9 to 15 um, y = 41 to 67 um). The 12 groups of the west grid
+below y = 100 um hold 12 cells of each type (24 ``INVx2``), of which the
+change takes 3 ``NAND2x2``, 5 ``NOR2x1``, 13 ``INVx2``, 2 ``BUFx4``, 2
+``AO21x2``, 6 ``OA21x2``, 6 ``AO22x2`` and 4 flip-flops. Beside the register
+block ``spare_014_nor2_0``, ``spare_014_dff_0`` and seven cells of
+``spare_012`` stay free.
+
+Clocks of the flag registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flags have no clock gate in the RTL, so each flag register must hang on
+an ungated ``clk_core`` leaf. The tree stage joined every spare flip-flop to
+its nearest leaf, and any tree buffer that drives only register clock pins
+counts as one, so most spares near the register block sit behind gates
+(``spare_012``, ``spare_013`` and ``spare_014`` behind the gates of
+``clockgate$_92``, ``$_87`` and ``$_24``). Traced back to ``clk_core`` on
+release 2.0's database:
+
+.. list-table:: Flag registers and their leaves
+   :header-rows: 1
+
+   * - flag
+     - register
+     - leaf now
+     - leaf after the change
+   * - bit 1, late
+     - ``spare_001_dff_0``
+     - ``leaf_39`` (ungated)
+     - ``leaf_39``
+   * - bit 2, missing
+     - ``spare_000_dff_0``
+     - ``leaf_38`` (ungated)
+     - ``leaf_38``
+   * - bit 3, drop
+     - ``spare_013_dff_0``
+     - behind ``clockgate$_87``
+     - ``leaf_38``, by a clock wire of about 2 um
+   * - bit 4, reset
+     - ``spare_012_dff_0``
+     - behind ``clockgate$_92``
+     - ``leaf_38``, by a clock wire of about 7 um
+
+``leaf_38`` clocks the register block's bridge registers and ``leaf_39`` its
+``late_count`` registers. At SS with the reserved-track coupling counted
+twice their registers arrive at 338.2 to 341.6 ps and 338.9 to 340.5 ps,
+18.0 and 9.6 ps inside the ``clk_core`` spread of 320.1 to 351.2 ps, and at
+FF 13.3 and 8.9 ps inside it, so both keep the 5 ps margin.
+
+Scan
+~~~~
+
+Each flag register joins a ``clk_core`` chain between two neighbours on its
+own leaf, with the neighbour's scan enable: the flag's ``SI`` takes the
+first neighbour's output net, the second neighbour's ``SI`` takes the flag's
+output, and the flag's ``SE`` the second neighbour's ``scan_en`` net.
+Synchronizer stages that are not the last are never split. On ``leaf_38``
+the pair ``u_regs.u_reg_request_sync.stage2`` to ``u_regs.core_acknowledge``
+takes bits 4 and 2 in that order, and ``u_beam_table.window_done`` to
+``u_regs.beam_start`` takes bit 3; on ``leaf_39`` ``u_regs.late_count[1]``
+to ``late_count[2]`` takes bit 1. Each shift path then runs between two
+registers on one leaf, so hold in shift sees no skew. Each ``scan_en`` leaf
+gains one or two pins (0.6 fF each) and a few um of wire; the slew of those
+leaves is read on the ECO's layout. The change leaves 127 of the 131 spare
+flip-flops off the chains, and the ECO writes the chain record again for the
+scan shift simulation.
+
+Loads added to existing nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A net that gains a load is tapped only where the worst setup slack through
+its driver, at SS with the reserved-track coupling counted twice, exceeds
+10 ps plus the tap's cost; otherwise a spare buffer takes the loads or
+another net of the same function is tapped. The slack was read on release
+2.0's final DEF with the coupled SPEF of the reserved-track check
+(``scripts/status_taps.tcl``). The cost is 1.3 times the driver's delay
+slope at SS (kit Liberty, 20 ps input slew, ps per fF) times the added
+capacitance: 0.6 fF per pin and 0.17 fF per um of wire, measured from the
+nearest pin of the net to each new pin along x and y; the factor covers the
+slower edge downstream. The figures are estimates from cell positions; the
+ECO's extracted layout is the check.
+
+.. list-table:: Taps at SS, coupling counted twice (ps)
+   :header-rows: 1
+
+   * - net
+     - driver
+     - slack
+     - added wire (um)
+     - cost
+     - left
+   * - ``net9267``
+     - ``INVx1`` R
+     - 82.2
+     - 6
+     - 13
+     - 59
+   * - ``net3655``
+     - ``INVx1`` R
+     - 40.6
+     - 9
+     - 17
+     - 13
+   * - ``_034282_``
+     - ``AND4x1`` R
+     - 139.6
+     - 12
+     - 31
+     - 98
+   * - ``_034427_``
+     - ``AND4x1`` R
+     - 95.6
+     - 10
+     - 23
+     - 62
+   * - ``_021508_``
+     - ``INVx1`` R
+     - 81.1
+     - 8
+     - 17
+     - 55
+   * - ``_021100_``, ``_021101_``
+     - ``INVx1`` R
+     - 243.0, 236.3
+     - 17, 22
+     - 30, 36
+     - 203, 190
+   * - ``access_data[3]``, ``[4]`` outputs
+     - ``SDFHx1`` R
+     - 124.1, 58.9
+     - 29, 13
+     - 64, 32
+     - 50, 17
+   * - ``_020866_``
+     - ``INVx1`` R
+     - 484.0
+     - 14
+     - 25
+     - 449
+   * - ``!late_increment[1]``
+     - ``SDFHx1`` R
+     - 41.1
+     - 8
+     - 24
+     - 7
+   * - ``!missing``, ``!drop``, ``!reset_increment``
+     - ``SDFHx1`` R
+     - 338.0, 397.8, 351.2
+     - 60, 26, 15
+     - 130, 59, 40
+     - 198, 329, 301
+   * - ``net8105``
+     - ``INVx1`` R
+     - 52.3
+     - 8
+     - 16
+     - 26
+
+The positive ``access_data[3]`` and ``[4]`` nets (58.9 ps, and routed on M7)
+and the positive ``core_reset`` nets (20.5 ps, or routed on M7) are not
+tapped; the inverted register outputs and the reset leaf of the register
+block serve instead. ``bridge_state[0]`` (23.3 ps in both polarities) is not
+tapped. ``!late_increment[1]`` keeps 7 ps above its floor by this estimate,
+the least of all taps.
+
+The five ``response_data`` bits get a gate in their next-value path. Their
+old paths keep 65.5, 53.9, 44.4, 40.8 and 37.6 ps (bits 1 to 4 and 8), and
+the gate with its wires costs about 20 ps in group 013, which lies between
+the old drivers and the registers, and about 28 ps in group 014, 8 um past
+the drivers. Bits 1 and 2, with the most slack, take group 014. The new
+paths themselves are short against the 709 ps period: a flag register to a
+``response_data`` register passes two gates and at most 60 um of wire, an
+increment register to a flag register three gates and 75 um, and the
+``STATUS`` write decode five gates; each is expected above 250 ps of slack
+at SS. Hold at FF on the new paths is at least a clock-to-output delay and
+two gates (about 40 ps) against clock differences of a few ps between the
+register block's leaves, and the shift paths run within one leaf.
+
+Equivalence
+~~~~~~~~~~~
+
+Sign-off's ``equiv`` compares the ECO's final netlist with the patched RTL
+synthesized by the frozen script (``files.synth``); ``rtl`` compares it with
+the patched RTL. The spare flip-flops keep their instance names, so each
+used one is matched to its RTL register (``u_regs.status_flags[1]`` to
+``[4]``) by its next-state function, as the check matches renamed registers.
+The unused spares stay tied and off the chains, as in release 2.0. The
+flow's own equivalence proof runs on the ECO's netlist against the patched
+RTL with ``scan_en`` held at 0.
+
+Layers
+~~~~~~
+
+The ECO routes on M2 to M6 and touches no net that has M7 wires, so M7 and
+V6 stay as release 2.0 drew them, with the reserved M7 tracks. New
+connections reach the spare cells' M1 pins by V1, whose M1 enclosures are
+new M1 shapes; no M1 wire is drawn. The changed masks are therefore V1 to V5
+and M1 (via enclosures) to M6. The ``[frozen]`` table keeps ``base_layers``,
+``ports``, ``pins``, ``pin_order`` and ``outline``, and names M7 and V6 as
+unchanged layers.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+About 80 nets change: 41 new nets, 15 tapped nets, the five ``response_data``
+next-value nets, seven tie nets, three clock nets, three scan nets and three
+``scan_en`` nets. The goal is at most 150 rerouted nets, and release 2.0's
+goals stand (power at most 156.4 mW, standard-cell area at most
+9,629.2 um2, ``clk_core`` skew at most 35.5 ps). Area and placed cells do
+not change. Power rises by the switching of about 40 gates on rare events
+and of the read decodes, well under 0.1 mW. ``leaf_38`` gains two clock pins
+and about 9 um of wire, which moves its registers by a few tenths of a
+picosecond, so the skew stays at about 28.6 ps. Setup at SS is expected to
+stay at release 2.0's +14.3 ps (the worst paths are elsewhere), with the
+``response_data`` paths at 10 ps or more, hold at FF at release 2.0's
++0.96 ps, and the coupled setup at about +13 ps. The global route's
+overflow is expected to stay at release 2.0's 3 edges, since the new wires
+are local to the west region.
