@@ -33,6 +33,9 @@ include scripts/handoff.mk
 include scripts/pictures.mk
 include scripts/power.mk
 include scripts/paths.mk
+include scripts/status.mk
+include scripts/status_cases.mk
+include scripts/formal.mk
 
 .PHONY: help platform synth
 
