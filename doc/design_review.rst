@@ -519,3 +519,144 @@ reviewer who had no part in it (S1 to S11).
      - The plan gives where the ``clk_fh`` registers stand (y = 33 to
        163 um), which covers those groups.
      - The floorplan check's reach measure on every register.
+
+
+Release 2.1 change request
+--------------------------
+
+The request for the ``STATUS`` event flags was reviewed once before it was
+filed. Its four findings are fixed in the request and stand here with the
+test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The tree stage joined each spare flip-flop to its nearest leaf, gated
+       ones included. A flag register on the leaf behind the ``BAND``
+       gate is clocked only on a ``BAND`` write or a core reset, so a late
+       section counts in ``LATE_COUNT`` and never sets bit 1.
+     - high
+     - The plan traces every flag register's clock to ``clk_core``. Two
+       chosen spares sat behind gates and move to the register block's
+       ungated leaves by a clock wire (plan, Clocks of the flag registers).
+     - Sign-off's ``equiv`` and ``clocks`` checks and the bench flag cases
+       on the ECO's netlist (``gatesim``).
+   * - G2
+     - Every tap loads an existing driver, and power recovery left control
+       paths at its 14 ps floor; with 20 um of wire more an x1 driver
+       loses 19 to 27 ps, and no cell may be resized or buffered.
+     - high
+     - Each tapped net's slack through its driver at SS with the coupling
+       counted twice is read before the change, and a net is tapped only
+       above 10 ps plus the tap's cost; otherwise an inverted output of the
+       same register or a spare buffer serves (plan, Loads added to
+       existing nets).
+     - Sign-off's ``slack`` and ``electrical`` checks and the reserved-track
+       timing on the ECO's layout.
+   * - G3
+     - A saturated ``RESET_COUNT`` takes 65,535 resets, 13 to 26 ms of
+       simulated time, on the RTL, the netlist and every mutant.
+     - high
+     - Saturation and the same-cycle rules are proved by a property check
+       of the patched register block on smtbmc with z3, outside CI.
+     - ``make status_formal`` (33 properties proved) and
+       ``make status_formal_faults`` (each property seen failing).
+   * - G4
+     - The model cannot name the core cycle of a register write, so a
+       same-cycle clear and event check nothing, and a mutant that lets the
+       clear win survives every run.
+     - high
+     - The bench holds a clear and its event at least 300 ns apart in both
+       orders; the same-cycle rule rests on the property check.
+     - The bench flag cases in ``registers``; the property
+       ``set_despite_clear`` of each flag, failing on the planted
+       ``clear_wins`` copy.
+
+
+Release 2.1 plan
+----------------
+
+The plan's section on the event flags was reviewed once by a reviewer who
+read only the interface specification and the plan. Each equation of the
+gate-level change was checked against the RTL statement over all 2^24
+states of the signals that it names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The table gave three inputs for the two ``AO22`` read gates. Read
+       with the fourth pin left on the tie net, the gate drops the old
+       value, so after reset ``OUT_SHIFT`` reads 11 instead of 15.
+     - high
+     - The table names the old value on both ``B`` inputs, as the ECO
+       connects it.
+     - Sign-off's ``equiv`` and ``rtl`` checks and the bench on the ECO's
+       netlist.
+   * - P2
+     - If the ``response_data`` clock gate also opened on ``core_reset``,
+       an ``ID`` decode during reset would load bit 8 with 1 where the RTL
+       loads 0.
+     - medium
+     - The plan states that the gate opens on ``access_done`` alone, since
+       ``response_data`` has no reset.
+     - Sign-off's ``equiv`` check.
+   * - P3
+     - The nets that gain a flag's ``SI`` were not in the tap table.
+       ``late_count[1]``, the first choice for bit 1, keeps 59.7 ps and
+       about 6 ps above the rule's bound.
+     - medium
+     - Both flags of ``leaf_39`` join after ``late_count[15]`` (396.0 ps);
+       the join nets are in the plan's Scan section.
+     - Sign-off's ``slack`` check and the scan shift simulation on the
+       ECO's layout.
+   * - P4
+     - The plan said that the ECO routes on M2 to M6 and that the base
+       layers stay, while V1 enclosures are new M1 shapes; which layers
+       the ``[frozen]`` check holds was unclear.
+     - medium
+     - The plan lists the changed masks (M1 to M6, V1 to V5) and how M7 is
+       kept: keep-outs on M7's free tracks while the router works.
+     - Sign-off's ``frozen`` check (base layers, M7 and V6 unchanged).
+   * - P5
+     - Nets were matched by simulation only. A decode of
+       ``(access_address & 0x1FFF) == 4`` matches on addresses 0 to 0xB and
+       the beam window, and would let a write to 0x8004 clear the flags.
+     - medium
+     - The query also drives every address one bit away from 0x0000 and
+       0x0004, and sign-off's equivalence check proves the result.
+     - ``scripts/status_query.py`` (seen failing on a netlist whose
+       ``STATUS`` decode drops an input) and sign-off's ``equiv``.
+   * - P6
+     - The interface specification's Scan section still said that every
+       spare flip-flop is on no chain.
+     - low
+     - It counts the four flag registers on the chains and 127 spare
+       flip-flops off them.
+     - The scan shift simulation on the ECO's layout.
+   * - P7
+     - Some figures did not add up (a tap's margin, the two leaves'
+       distances to the spread's ends, the longest read wire).
+     - low
+     - The tap table and the clock margins are corrected; wire lengths
+       come from the ECO's layout in its run record.
+     - The run record of the ECO.
+   * - P8
+     - The Resets table said that ``rst_fh_n`` keeps the flags, while the
+       text says that it sets bit 4.
+     - low
+     - The table says that a section cut short by ``rst_fh_n`` sets bit 4.
+     - The bench case in ``reset_fh`` (bit 4 set, others kept).

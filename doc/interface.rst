@@ -514,7 +514,7 @@ blocked ports are ready again by then.
    * - ``rst_fh_n``
      - the fronthaul side of the section crossing and the section in flight
      - everything in the core domain, ``ANT_MUTE`` and the event flags
-       included
+       included (a section that it cuts short sets ``STATUS`` bit 4)
      - ``sec_tready`` low
    * - ``rst_reg_n``
      - the register side of the register crossing and the access in flight
@@ -560,5 +560,8 @@ Scan
 chain 14 on ``clk_fh`` and chain 15 on ``clk_reg``. Every flip-flop of the
 function is on a chain, and every clock gate is open while ``scan_en`` is
 high. From release 2.0 the layout also holds 131 spare flip-flops, which
-serve no function, have their inputs tied low and are on no chain. In shift mode
+serve no function, have their inputs tied low and are on no chain. Release
+2.1 uses four of them as the ``STATUS`` event flags, on chains 0 to 13 like
+any ``clk_core`` flip-flop, which leaves 127 spare flip-flops off the chains.
+In shift mode
 all three clocks run at 100 MHz and the resets are held inactive.

@@ -1735,9 +1735,14 @@ The synthesized netlist holds no single net for a ``STATUS`` write or read,
 so the change builds them from decodes that exist. The nets below were found
 on release 2.0's final netlist by their function: the register outputs of
 ``bfw_regs`` and the increment registers were given random and biased values
-(addresses 0 to 0xB and beam addresses), every net in the fan-in of a
-``bfw_regs`` register was evaluated from the cells' Liberty functions, and
-each wanted function and its complement were looked up.
+(the register map, beam addresses, and every address one bit away from
+0x0000 and 0x0004, so that a decode that ignores an address bit cannot
+match), every net in the fan-in of a ``bfw_regs`` register was evaluated
+from the cells' Liberty functions, and each wanted function was looked up
+(``scripts/status_query.py``, which the ECO runs again on the rebuilt
+netlist). Where two buffered copies match, the one with more loads is
+taken. A match by simulation is not a proof; sign-off's equivalence check of
+the ECO's netlist against the patched RTL is.
 
 .. list-table:: Existing nets that the change taps
    :header-rows: 1
@@ -1754,10 +1759,10 @@ each wanted function and its complement were looked up.
      - ``net9267`` (``INVx1`` R)
    * - ``access_write``
      - ``net3655`` (``INVx1`` R)
-   * - ``access_data[1]``, ``access_data[2]``
-     - ``_021100_``, ``_021101_`` (``INVx1`` R)
-   * - ``!access_data[3]``, ``!access_data[4]``
-     - ``access_data[3]``, ``access_data[4]`` register outputs
+   * - ``access_data[1]``
+     - ``_021100_`` (``INVx1`` R)
+   * - ``!access_data[2]``, ``!access_data[3]``, ``!access_data[4]``
+     - ``access_data[2]`` to ``[4]`` register outputs
    * - ``late_increment[0]``
      - ``_020866_`` (``INVx1`` R)
    * - ``!late_increment[1]``, ``!missing_increment``, ``!drop_increment``, ``!reset_increment``
@@ -1768,8 +1773,8 @@ each wanted function and its complement were looked up.
      - ``_052041_``, ``_052042_``, ``_052044_``, ``_052045_``, ``_057958_``
 
 A read loads ``response_data`` through a clock gate that opens on
-``access_done``, so the new read term only needs to be right when the gate
-is open. It is ``!access_write && !bridge_state[1] && address`` and the flag,
+``access_done`` alone (``response_data`` has no reset), so the new read
+term only needs to be right when the gate is open. It is ``!access_write && !bridge_state[1] && address`` and the flag,
 ORed into the old next value of the bit: in ``BRIDGE_ACCESS`` it adds the
 flag to a ``STATUS`` read, and in ``BRIDGE_BEAM`` it is 0. The decode
 ``!bridge_state[1]`` is used rather than ``bridge_state[0]``, whose nets keep
@@ -1787,26 +1792,26 @@ group's tie net, which also turns an ``AO21`` or ``OA21`` into an AND.
    * - ``read_select = !bridge_state[1] & !access_write``
      - ``spare_013_nor2_0``
      - ``net9267``, ``net3655``
-   * - ``id_read`` (two cells)
-     - ``spare_013_nand2_0``, ``spare_013_inv_0``
-     - ``_034427_``, ``read_select``
-   * - tie high for the OR below
+   * - tie high, for the ORs below
      - ``spare_013_inv_1``
      - ``spare_013_lo``
-   * - ``response_data[8]`` next: ``old | id_read``
-     - ``spare_013_oa21_0``
-     - ``_057958_``, ``id_read``, high
+   * - ``response_data[8]`` next: ``old | address 0x0000 & read_select``
+     - ``spare_013_ao21_0``
+     - ``_034427_``, ``read_select``, ``_057958_``
    * - ``status_read`` (two cells)
      - ``spare_014_nand2_0``, ``spare_014_inv_0``
      - ``_034282_``, ``read_select``
    * - ``response_data[k]`` next: ``old | status_read & flag_k``
-     - ``spare_014_ao21_0`` (bit 1), ``spare_014_ao22_0`` (bit 2), ``spare_013_ao21_0`` (bit 3), ``spare_013_ao22_0`` (bit 4)
-     - ``status_read``, ``flag_k``, old next value
+     - ``spare_014_ao22_0`` (bit 1), ``spare_014_ao21_0`` (bit 2), ``spare_013_ao22_0`` (bit 3)
+     - ``status_read``, ``flag_k``, old next value (an ``AO22`` takes it on ``B1`` and high on ``B2``)
+   * - ``response_data[4]`` next: ``old | flag_4_read``, with ``flag_4_read = status_read & flag_4``
+     - ``spare_013_oa21_0``, ``spare_012_ao21_0``
+     - old next value, ``flag_4_read``, high; ``status_read``, ``flag_4``, ``lo``
    * - ``status_write = register_write & address 0x0004``
      - ``spare_014_oa21_0``, buffered by ``spare_013_buf_0``
      - ``_021508_``, ``lo``, ``_034282_``
-   * - ``access_data[3]``, ``access_data[4]`` (inverted register outputs)
-     - ``spare_014_inv_1``, ``spare_012_inv_0``
+   * - ``access_data[2]``, ``[3]``, ``[4]`` (inverted register outputs)
+     - ``spare_012_inv_1``, ``spare_014_inv_1``, ``spare_012_inv_0``
      - register outputs
    * - ``!core_reset`` buffered
      - ``spare_014_buf_0``
@@ -1830,17 +1835,18 @@ group's tie net, which also turns an ``AO21`` or ``OA21`` into an AND.
      - ``inv_1`` of the same groups
      - flag register output
    * - flag registers, bits 1 to 4
-     - ``spare_001_dff_0``, ``spare_000_dff_0``, ``spare_013_dff_0``, ``spare_012_dff_0``
+     - ``spare_001_dff_0``, ``spare_000_dff_0``, ``spare_014_dff_0``, ``spare_012_dff_0``
      - ``next_k``
 
 Seven groups are used (000, 001, 002, 012, 013, 014, 015), all within 30 um
 of the register block (x = 14 to 30 um, y = 6 to 43 um) or of the increment
 registers (x = 9 to 15 um, y = 41 to 67 um). The 12 groups of the west grid
 below y = 100 um hold 12 cells of each type (24 ``INVx2``), of which the
-change takes 3 ``NAND2x2``, 5 ``NOR2x1``, 13 ``INVx2``, 2 ``BUFx4``, 2
-``AO21x2``, 6 ``OA21x2``, 6 ``AO22x2`` and 4 flip-flops. Beside the register
-block ``spare_014_nor2_0``, ``spare_014_dff_0`` and seven cells of
-``spare_012`` stay free.
+change takes 2 ``NAND2x2``, 5 ``NOR2x1``, 13 ``INVx2``, 2 ``BUFx4``, 3
+``AO21x2``, 6 ``OA21x2``, 6 ``AO22x2`` and 4 flip-flops, 41 cells. Beside
+the register block ``spare_013_nand2_0``, ``spare_013_inv_0``,
+``spare_013_dff_0``, ``spare_014_nor2_0`` and five cells of ``spare_012``
+stay free.
 
 Clocks of the flag registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1869,9 +1875,9 @@ release 2.0's database:
      - ``leaf_38`` (ungated)
      - ``leaf_38``
    * - bit 3, drop
-     - ``spare_013_dff_0``
-     - behind ``clockgate$_87``
-     - ``leaf_38``, by a clock wire of about 2 um
+     - ``spare_014_dff_0``
+     - behind ``clockgate$_24``
+     - ``leaf_39``, by a clock wire of about 11 um
    * - bit 4, reset
      - ``spare_012_dff_0``
      - behind ``clockgate$_92``
@@ -1879,25 +1885,38 @@ release 2.0's database:
 
 ``leaf_38`` clocks the register block's bridge registers and ``leaf_39`` its
 ``late_count`` registers. At SS with the reserved-track coupling counted
-twice their registers arrive at 338.2 to 341.6 ps and 338.9 to 340.5 ps,
-18.0 and 9.6 ps inside the ``clk_core`` spread of 320.1 to 351.2 ps, and at
-FF 13.3 and 8.9 ps inside it, so both keep the 5 ps margin.
+twice their registers arrive at 338.2 to 341.6 ps and 338.9 to 340.5 ps
+against the ``clk_core`` spread of 320.1 to 351.2 ps, so they stand 18.0
+and 9.6 ps (``leaf_38``) and 18.7 and 10.6 ps (``leaf_39``) inside its two
+ends, and at FF 13.3 and 8.9 ps and 14.0 and 9.6 ps. Both keep the 5 ps
+that the flags need from either end.
+
+The first candidate took ``spare_013_dff_0`` (behind ``clockgate$_87``) for
+bit 3 and moved it to ``leaf_38`` by 2 um of clock wire. Its old leaf's net
+has M7 wires, which the reroute of a net that loses a pin would change, so
+``spare_014_dff_0``, whose old leaf net lies on M1 to M3, took its place.
 
 Scan
 ~~~~
 
 Each flag register joins a ``clk_core`` chain between two neighbours on its
-own leaf, with the neighbour's scan enable: the flag's ``SI`` takes the
-first neighbour's output net, the second neighbour's ``SI`` takes the flag's
-output, and the flag's ``SE`` the second neighbour's ``scan_en`` net.
+own leaf: the flag's ``SI`` takes the first neighbour's output net and the
+second neighbour's ``SI`` takes the flag's output. The flag's ``SE`` takes a
+nearby ``scan_en`` leaf with room for the pin: the first candidate joined
+the neighbours' own leaves, and the one of ``u_regs.core_acknowledge``,
+already at 283 ps, reached 330 ps of slew at SS with two more pins (limit
+320 ps). The leaves taken run at 78 to 171 ps in release 2.0 (those of
+``u_core_reset_sync.stage2``, ``u_expander.write_data[210]``,
+``u_decompress.header_beam[1]`` and ``u_regs.late_count[0]``).
 Synchronizer stages that are not the last are never split. On ``leaf_38``
 the pair ``u_regs.u_reg_request_sync.stage2`` to ``u_regs.core_acknowledge``
-takes bits 4 and 2 in that order, and ``u_beam_table.window_done`` to
-``u_regs.beam_start`` takes bit 3; on ``leaf_39`` ``u_regs.late_count[1]``
-to ``late_count[2]`` takes bit 1. Each shift path then runs between two
-registers on one leaf, so hold in shift sees no skew. Each ``scan_en`` leaf
-gains one or two pins (0.6 fF each) and a few um of wire; the slew of those
-leaves is read on the ECO's layout. The change leaves 127 of the 131 spare
+takes bits 4 and 2 in that order, and on ``leaf_39`` the pair
+``u_regs.late_count[15]`` to ``late_count[14]`` takes bits 3 and 1. Each
+shift path then runs between two registers on one leaf, so hold in shift
+sees no skew. The two nets that gain a flag's ``SI`` keep 366.4 and
+396.0 ps at SS with the coupling counted twice, far above the tap rule's
+bound; ``late_count[1]``, the first choice for bit 1, keeps 59.7 ps and
+would have kept about 6 ps above its floor. The change leaves 127 of the 131 spare
 flip-flops off the chains, and the ECO writes the chain record again for the
 scan shift simulation.
 
@@ -1954,19 +1973,19 @@ ECO's extracted layout is the check.
      - 81.1
      - 8
      - 17
-     - 55
-   * - ``_021100_``, ``_021101_``
+     - 54
+   * - ``_021100_``
      - ``INVx1`` R
-     - 243.0, 236.3
-     - 17, 22
-     - 30, 36
-     - 203, 190
-   * - ``access_data[3]``, ``[4]`` outputs
+     - 243.0
+     - 17
+     - 30
+     - 203
+   * - ``access_data[2]``, ``[3]``, ``[4]`` outputs
      - ``SDFHx1`` R
-     - 124.1, 58.9
-     - 29, 13
-     - 64, 32
-     - 50, 17
+     - 86.7, 124.1, 58.9
+     - 11, 29, 13
+     - 29, 64, 32
+     - 47, 50, 17
    * - ``_020866_``
      - ``INVx1`` R
      - 484.0
@@ -1992,18 +2011,28 @@ ECO's extracted layout is the check.
      - 16
      - 26
 
-The positive ``access_data[3]`` and ``[4]`` nets (58.9 ps, and routed on M7)
-and the positive ``core_reset`` nets (20.5 ps, or routed on M7) are not
-tapped; the inverted register outputs and the reset leaf of the register
-block serve instead. ``bridge_state[0]`` (23.3 ps in both polarities) is not
+The positive ``access_data[3]`` and ``[4]`` nets (routed on M7) and the
+positive ``core_reset`` nets (20.5 ps, or routed on M7) are not tapped. The
+first candidate tapped the positive ``access_data[2]`` net, whose driver
+(``INVx1``) then drove 76 um more wire to group 000 and its seven loads
+reached 350 ps of slew at SS against the 320 ps limit. The inverted
+register outputs, each through a spare inverter beside it, and the reset
+leaf of the register block serve instead. ``bridge_state[0]`` (23.3 ps in both polarities) is not
 tapped. ``!late_increment[1]`` keeps 7 ps above its floor by this estimate,
 the least of all taps.
 
 The five ``response_data`` bits get a gate in their next-value path. Their
-old paths keep 65.5, 53.9, 44.4, 40.8 and 37.6 ps (bits 1 to 4 and 8), and
-the gate with its wires costs about 20 ps in group 013, which lies between
-the old drivers and the registers, and about 28 ps in group 014, 8 um past
-the drivers. Bits 1 and 2, with the most slack, take group 014. The new
+old paths keep 65.5, 53.9, 44.4, 40.8 and 37.6 ps (bits 1 to 4 and 8). The
+first candidate's gates cost 17 to 60 ps by the flow's timing at SS: an
+``AO21`` in group 013, which lies between the old drivers and the
+registers, 17 ps; an ``OA21`` there 33 ps; an ``AO22`` there 45 ps, and in
+group 014, 8 um past the drivers, 47 ps for an ``AO21`` and 60 ps for an
+``AO22``, whose two ``B`` pins both loaded the old driver (an ``AO331x1``).
+That left bit 2 at +8.1 ps in sign-off, under the 10 ps target. The gates
+are therefore matched to the slack: the ``AO21`` of group 013 takes the ID
+bit (37.6 ps), its ``OA21`` bit 4 and its ``AO22`` bit 3, group 014's
+``AO21`` bit 2 and its ``AO22`` bit 1, and each ``AO22`` takes the tie-high
+on ``B2`` so that the old driver sees one pin. The new
 paths themselves are short against the 709 ps period: a flag register to a
 ``response_data`` register passes two gates and at most 60 um of wire, an
 increment register to a flag register three gates and 75 um, and the
@@ -2027,13 +2056,19 @@ RTL with ``scan_en`` held at 0.
 Layers
 ~~~~~~
 
-The ECO routes on M2 to M6 and touches no net that has M7 wires, so M7 and
-V6 stay as release 2.0 drew them, with the reserved M7 tracks. New
-connections reach the spare cells' M1 pins by V1, whose M1 enclosures are
-new M1 shapes; no M1 wire is drawn. The changed masks are therefore V1 to V5
-and M1 (via enclosures) to M6. The ``[frozen]`` table keeps ``base_layers``,
-``ports``, ``pins``, ``pin_order`` and ``outline``, and names M7 and V6 as
-unchanged layers.
+The change leaves M7 and V6 as release 2.0 drew them, with the reserved M7
+tracks. The global router gives the changed nets guides on M2 to M6 only.
+The detailed router keeps the flow's M2 to M7, because with M6 as its top
+layer it ripped up and rerouted every net that already had M7 wires (2,178
+nets in the first trial); instead, while it routes, every free stretch of
+every M7 track within x = 0 to 45 um and y = 0 to 125 um carries a keep-out
+(``scripts/status_m7_keepout.py``), which the script removes afterwards. No
+net that the change reconnects has M7 wires. New connections reach the
+spare cells' M1 pins by V1, whose M1 enclosures are new M1 shapes; no M1
+wire is drawn, and the cells and fill (the base layers) stay as they are.
+The changed masks are therefore M1 to M6 and V1 to V5. The ``[frozen]``
+table keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and
+``outline``, and names M7 and V6 as unchanged layers.
 
 Expected figures
 ~~~~~~~~~~~~~~~~
