@@ -597,12 +597,14 @@ def expected_groups(plan, layout, masters):
 
 # Checks
 
-def report(name, problems, figures, shown=SHOWN):
+def report(name, problems, figures, shown=SHOWN, notes=()):
     print(f"{name}: {'FAIL' if problems else 'PASS'} {figures}")
     for problem in problems[:shown]:
         print(f"    {problem}")
     if shown is not None and len(problems) > shown:
         print(f"    ... and {len(problems) - shown} more")
+    for note in notes:
+        print(f"    note: {note}")
     return not problems
 
 
@@ -693,9 +695,33 @@ def check_places(plan, groups, spares, layout, masters, sites):
     return report("places", problems, figures)
 
 
-def check_ties(plan, groups, spares, layout, masters):
+def read_used(path):
+    if not path.is_file():
+        raise InputError(f"no list of used spares {path}")
+    names = set(path.read_text().split())
+    if not names:
+        raise InputError(f"{path}: no names")
+    return names
+
+
+def check_used(used, path, groups, spares):
     problems = []
+    usable = {f"{group.name}_{suffix}" for group in groups for suffix, _ in group.members if suffix != "tie"}
+    for name in sorted(used):
+        if name not in usable:
+            problems.append(f"{name} is not a spare cell of the pattern")
+        elif name not in spares:
+            problems.append(f"{name} is not in the final DEF")
+    present = len(used & usable & set(spares))
+    figures = f"{len(used)} names in {path.name}, {present} of them spare cells in the final DEF"
+    return report("used spares", problems, figures)
+
+
+def check_ties(plan, groups, spares, layout, masters, used=None):
+    problems = []
+    notes = []
     tied = opened = 0
+    accepted = 0
     tie_nets = set()
     for group in groups:
         net_name = f"{group.name}_lo"
@@ -712,6 +738,17 @@ def check_ties(plan, groups, spares, layout, masters):
             if suffix == "tie":
                 wanted |= {(name, pin) for pin in master.signal_pins("OUTPUT")}
                 continue
+            if used and name in used:
+                wanted |= {(name, pin) for pin in master.signal_pins("INPUT") if pin != "CLK"}
+                state, pin = connection(layout, master, name, net_name)
+                if state == "open":
+                    problems.append(f"{name} {pin} is open")
+                elif state == "tied":
+                    notes.append(f"{name} is listed as used but is still tied")
+                else:
+                    accepted += 1
+                continue
+            unlisted = ", not listed as used" if used is not None else ""
             clocked = "CLK" in master.signal_pins("INPUT")
             for pin in master.signal_pins("INPUT"):
                 net = layout.pin_net.get((name, pin))
@@ -721,14 +758,14 @@ def check_ties(plan, groups, spares, layout, masters):
                 if net == net_name:
                     tied += 1
                 else:
-                    problems.append(f"{name} {pin} is on {net or 'no net'}, not {net_name}")
+                    problems.append(f"{name} {pin} is on {net or 'no net'}, not {net_name}{unlisted}")
             for pin in master.signal_pins("OUTPUT"):
                 net = layout.pin_net.get((name, pin))
                 if net is None or layout.nets[net] == [(name, pin)]:
                     opened += 1
                 else:
                     others = [f"{i} {p}" for i, p in layout.nets[net] if (i, p) != (name, pin)]
-                    problems.append(f"{name} {pin} drives {net} ({', '.join(others[:3])})")
+                    problems.append(f"{name} {pin} drives {net} ({', '.join(others[:3])}){unlisted}")
 
         drivers = []
         for inst, pin in layout.nets[net_name]:
@@ -745,7 +782,25 @@ def check_ties(plan, groups, spares, layout, masters):
         if net.startswith(f"{plan.prefix}_") and net not in tie_nets:
             problems.append(f"unexpected net {net}")
     figures = f"{len(tie_nets)} tie nets, {tied} inputs tied, {opened} outputs open"
-    return report("ties", problems, figures)
+    if used is not None:
+        figures += f", {accepted} listed spares accepted as connected"
+    return report("ties", problems, figures, notes=notes)
+
+
+def connection(layout, master, name, tie_net):
+    """Whether a spare is still tied as placed, connected, or has an open input, and the pin that tells."""
+    inputs = [pin for pin in master.signal_pins("INPUT") if pin != "CLK"]
+    for pin in inputs:
+        if layout.pin_net.get((name, pin)) is None:
+            return "open", pin
+    for pin in inputs:
+        if layout.pin_net[(name, pin)] != tie_net:
+            return "connected", pin
+    for pin in master.signal_pins("OUTPUT"):
+        net = layout.pin_net.get((name, pin))
+        if net is not None and layout.nets[net] != [(name, pin)]:
+            return "connected", pin
+    return "tied", None
 
 
 def is_output(layout, masters, inst, pin):
@@ -801,10 +856,11 @@ def is_leaf(layout, driver, net):
     return True
 
 
-def check_clocks(plan, groups, spares, layout, masters):
+def check_clocks(plan, groups, spares, layout, masters, used=None):
     problems = []
     flops = Counter()
-    leaves = expected = 0
+    leaves = expected = listed = 0
+    clocks = {CORE_CLOCK} | {clock for clock, _, _, _ in plan.domain_flops}
     for group in groups:
         for suffix, master in group.members:
             name = f"{group.name}_{suffix}"
@@ -820,6 +876,15 @@ def check_clocks(plan, groups, spares, layout, masters):
                 problems.append(f"{name} CLK is open, not on {clock}")
                 continue
             port, reason = trace_clock(layout, masters, net)
+
+            # A used flip-flop may sit on any net of any clock tree.
+            if used and name in used and port in clocks:
+                flops[port] += 1
+                drivers = driver_of(layout, masters, net)[0]
+                leaf = bool(drivers) and is_leaf(layout, drivers[0][0], net)
+                leaves += leaf
+                listed += 1
+                continue
             if port != clock:
                 problems.append(f"{name} CLK on {net} traces to {port or reason}, not {clock}")
                 continue
@@ -830,6 +895,8 @@ def check_clocks(plan, groups, spares, layout, masters):
             else:
                 problems.append(f"{name} CLK is on {net} of {driver.name} ({driver.master}), not on a leaf")
     figures = f"{sum(flops.values())} of {expected} flip-flops traced to their clock ports, {leaves} on leaves"
+    if used is not None:
+        figures += f", {listed} listed ones accepted on any clock net"
     if flops:
         figures += ": " + ", ".join(f"{clock} {count}" for clock, count in sorted(flops.items()))
     return report("clocks", problems, figures)
@@ -925,6 +992,8 @@ def main():
     parser.add_argument("--lef-dir", type=Path, default=ROOT / "build/platform/lef")
     parser.add_argument("--reach", type=float, help="largest distance in um from a register to a group centre "
                         "(default spare_reach of the settings)")
+    parser.add_argument("--used", type=Path, help="spare instances that a metal-only change connected, "
+                        "one a line; their connections are accepted")
     args = parser.parse_args()
 
     try:
@@ -933,6 +1002,7 @@ def main():
         for master in {plan.tie, plan.domain_master, *(master for _, master, _ in plan.cells)} - {None}:
             if master not in masters:
                 raise InputError(f"no LEF macro {master} of the settings")
+        used = read_used(args.used) if args.used else None
         final = Layout(args.final)
         placed = Layout(args.placed, with_nets=False)
     except (InputError, OSError, UnicodeDecodeError) as error:
@@ -940,18 +1010,21 @@ def main():
         print("check_spares: FAIL")
         return 1
 
-    print(f"check_spares: {args.final} against {args.placed}")
+    listed = f", used spares in {args.used}" if used is not None else ""
+    print(f"check_spares: {args.final} against {args.placed}{listed}")
     try:
         groups, straps = expected_groups(plan, final, masters)
         spares = {name: c for name, c in final.components.items() if name.startswith(f"{plan.prefix}_")}
         results = [
             check_mix(groups, straps, spares, masters),
             check_places(plan, groups, spares, final, masters, sites),
-            check_ties(plan, groups, spares, final, masters),
-            check_clocks(plan, groups, spares, final, masters),
+            check_ties(plan, groups, spares, final, masters, used),
+            check_clocks(plan, groups, spares, final, masters, used),
             check_unchanged(plan, placed, final),
             check_reach(plan, groups, spares, final, masters, args.reach if args.reach is not None else plan.reach),
         ]
+        if used is not None:
+            results.append(check_used(used, args.used, groups, spares))
     except InputError as error:
         print(f"check_spares: {error}")
         results = [False]

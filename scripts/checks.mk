@@ -51,10 +51,12 @@ clock_report: ## clk_core insertion delay, skew and slew at SS, TT and FF on the
 # layout's list of them
 SPARES_PLACED ?= $(LAYOUT_DIR)/6_detailed_place.def
 SPARES_FINAL ?= $(LAYOUT_DIR)/final.def
+# The spares that a metal-only change connected, one a line, when it has any
+SPARES_USED ?=
 
 check_spares: ## spare cells of SPARES_FINAL: count, mix, places, ties, clocks, reach, none changed since placement
 	$(PYTHON) scripts/check_spares.py --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef \
-	    $(SPARES_PLACED) $(SPARES_FINAL)
+	    $(if $(SPARES_USED),--used $(SPARES_USED)) $(SPARES_PLACED) $(SPARES_FINAL)
 
 # Release 2.0's target: at most 3 overflowed gcell edges in the stage's global
 # route, counted as release 1.2's 3 were, after the repair's reroute
