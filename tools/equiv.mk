@@ -19,10 +19,14 @@ $(EQUIV_DIR)/6_detailed_place.v: $(LAYOUT_DIR)/6_detailed_place.odb tools/equiv_
 # ECO's netlist keeps release 2.0's cells and names, which fit neither
 # synthesis run's hints against the patched RTL, so the patched RTL's own
 # synthesis is proved against it with its hints, and the ECO's netlist
-# against that synthesis.
+# against that synthesis. In a copy of the ECO's netlist the spare
+# flip-flops that hold the flags take their registers' names, after the
+# ECO's own record; without them the second proof found no relation.
 .PHONY: status_equiv
 status_equiv: EQUIV_DIR = $(STATUS_DIR)/equiv
 status_equiv: status_synth status_flags ## prove the STATUS flag ECO's netlist equal to the patched RTL
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(STATUS_DIR)/synth/bfw.v EQUIV_DIR=$(STATUS_DIR)/equiv_synth \
 	    SYNTH_DIR=$(STATUS_DIR)/synth RTL_FILES="$(STATUS_RTL_FILES)"
-	$(EQUIV_NETLISTS_RUN) $(STATUS_DIR)/synth/bfw.v $(STATUS_LAYOUT_DIR)/final.v
+	python3 scripts/rename_registers.py $(STATUS_LAYOUT_DIR)/flag_registers.txt $(STATUS_LAYOUT_DIR)/final.v \
+	    $(STATUS_DIR)/final_named.v
+	$(EQUIV_NETLISTS_RUN) $(STATUS_DIR)/synth/bfw.v $(STATUS_DIR)/final_named.v
