@@ -1795,18 +1795,21 @@ group's tie net, which also turns an ``AO21`` or ``OA21`` into an AND.
    * - tie high, for the ORs below
      - ``spare_013_inv_1``
      - ``spare_013_lo``
-   * - ``response_data[8]`` next: ``old | address 0x0000 & read_select``
-     - ``spare_013_ao21_0``
-     - ``_034427_``, ``read_select``, ``_057958_``
+   * - ``id_read_n = !(address 0x0000 & read_select)``
+     - ``spare_012_nand2_0``
+     - ``_034427_``, ``read_select``
+   * - ``response_data[8]`` next: ``old | id_read``, as ``NAND2`` of the old value's inverter input and ``id_read_n``
+     - ``spare_013_nand2_0``
+     - input of the inverter that drives ``_057958_``, ``id_read_n``
    * - ``status_read`` (two cells)
      - ``spare_014_nand2_0``, ``spare_014_inv_0``
      - ``_034282_``, ``read_select``
    * - ``response_data[k]`` next: ``old | status_read & flag_k``
-     - ``spare_014_ao22_0`` (bit 1), ``spare_014_ao21_0`` (bit 2), ``spare_013_ao22_0`` (bit 3)
-     - ``status_read``, ``flag_k``, old next value (an ``AO22`` takes it on ``B1`` and high on ``B2``)
-   * - ``response_data[4]`` next: ``old | flag_4_read``, with ``flag_4_read = status_read & flag_4``
+     - ``spare_014_ao21_0`` (bit 1), ``spare_013_ao22_0`` (bit 3), ``spare_013_ao21_0`` (bit 4)
+     - ``status_read``, ``flag_k``, old next value (the ``AO22`` takes it on ``B1`` and high on ``B2``)
+   * - ``response_data[2]`` next: ``old | flag_2_read``, with ``flag_2_read = status_read & flag_2``
      - ``spare_013_oa21_0``, ``spare_012_ao21_0``
-     - old next value, ``flag_4_read``, high; ``status_read``, ``flag_4``, ``lo``
+     - old next value, ``flag_2_read``, high; ``status_read``, ``flag_2``, ``lo``
    * - ``status_write = register_write & address 0x0004``
      - ``spare_014_oa21_0``, buffered by ``spare_013_buf_0``
      - ``_021508_``, ``lo``, ``_034282_``
@@ -1842,10 +1845,10 @@ Seven groups are used (000, 001, 002, 012, 013, 014, 015), all within 30 um
 of the register block (x = 14 to 30 um, y = 6 to 43 um) or of the increment
 registers (x = 9 to 15 um, y = 41 to 67 um). The 12 groups of the west grid
 below y = 100 um hold 12 cells of each type (24 ``INVx2``), of which the
-change takes 2 ``NAND2x2``, 5 ``NOR2x1``, 13 ``INVx2``, 2 ``BUFx4``, 3
-``AO21x2``, 6 ``OA21x2``, 6 ``AO22x2`` and 4 flip-flops, 41 cells. Beside
-the register block ``spare_013_nand2_0``, ``spare_013_inv_0``,
-``spare_013_dff_0``, ``spare_014_nor2_0`` and five cells of ``spare_012``
+change takes 4 ``NAND2x2``, 5 ``NOR2x1``, 13 ``INVx2``, 2 ``BUFx4``, 3
+``AO21x2``, 6 ``OA21x2``, 5 ``AO22x2`` and 4 flip-flops, 42 cells. Beside
+the register block ``spare_013_inv_0``, ``spare_013_dff_0``,
+``spare_014_nor2_0``, ``spare_014_ao22_0`` and four cells of ``spare_012``
 stay free.
 
 Clocks of the flag registers
@@ -2028,11 +2031,17 @@ first candidate's gates cost 17 to 60 ps by the flow's timing at SS: an
 registers, 17 ps; an ``OA21`` there 33 ps; an ``AO22`` there 45 ps, and in
 group 014, 8 um past the drivers, 47 ps for an ``AO21`` and 60 ps for an
 ``AO22``, whose two ``B`` pins both loaded the old driver (an ``AO331x1``).
-That left bit 2 at +8.1 ps in sign-off, under the 10 ps target. The gates
-are therefore matched to the slack: the ``AO21`` of group 013 takes the ID
-bit (37.6 ps), its ``OA21`` bit 4 and its ``AO22`` bit 3, group 014's
-``AO21`` bit 2 and its ``AO22`` bit 1, and each ``AO22`` takes the tie-high
-on ``B2`` so that the old driver sees one pin. The new
+That left bit 2 at +8.1 ps in sign-off, under the 10 ps target, and
+matching the cells to the slack (the ID bit on group 013's ``AO21``) left
+the ID bit at +10.3 ps. The ID bit's old value is the output of an inverter
+beside its register, so a ``NAND2`` of that inverter's input and the
+inverted ID decode now drives the register in its place (one gate for two,
+``old | id = !(!old & !id)``), and the inverter is left without a load. Of
+the other bits, the one with the least slack (bit 4, 40.8 ps) takes group
+013's ``AO21``, bit 3 its ``AO22``, bit 2 its ``OA21`` with the AND made in
+group 012, and bit 1 group 014's ``AO21``. An ``AO22`` takes the tie-high
+on ``B2``, so that the old driver sees one pin. By the flow's timing at SS
+the five bits then keep 18.8, 19.2, 26.6, 12.1 and 20.8 ps. The new
 paths themselves are short against the 709 ps period: a flag register to a
 ``response_data`` register passes two gates and at most 60 um of wire, an
 increment register to a flag register three gates and 75 um, and the
@@ -2046,12 +2055,23 @@ Equivalence
 
 Sign-off's ``equiv`` compares the ECO's final netlist with the patched RTL
 synthesized by the frozen script (``files.synth``); ``rtl`` compares it with
-the patched RTL. The spare flip-flops keep their instance names, so each
+the patched RTL. The spare flip-flops keep their instance names, and each
 used one is matched to its RTL register (``u_regs.status_flags[1]`` to
 ``[4]``) by its next-state function, as the check matches renamed registers.
-The unused spares stay tied and off the chains, as in release 2.0. The
-flow's own equivalence proof runs on the ECO's netlist against the patched
-RTL with ``scan_en`` held at 0.
+The unused spares stay tied and off the chains, as in release 2.0.
+
+The flow's own proof cannot take the ECO's netlist against the patched RTL
+in one step: with the hints of either synthesis run it ended undecided (no
+relation found between the registers, within 300 and 600 s, also with the
+resets named), and without hints it had not ended after 420 s. It goes in
+two steps, as release 1.3's did: the patched RTL's own synthesis against
+the patched RTL, with that run's hints, and the ECO's netlist against that
+synthesis. For the second step the four flag registers take their RTL
+registers' names in a copy of the netlist, after the ECO's own record
+(``flag_registers.txt``); without the names it also found no relation.
+``scripts/rename_registers.py`` fails on a map entry that names no single
+instance. Both steps run with ``scan_en`` held at 0 (``make
+status_equiv``).
 
 Layers
 ~~~~~~

@@ -190,13 +190,14 @@ foreach {bit name group flop event_n data} $flags {
 # Read ORs on the next values of response_data
 #
 # The OR stands in the old next value's path, which keeps 38 to 66 ps, so
-# the fastest cells go to the bits with the least: an AO21 in group 013,
-# between the old drivers and the registers, for the ID bit. An AO22 takes
+# the fastest forms go to the bits with the least. The ID bit's old value
+# comes out of an inverter, so a NAND2 of that inverter's input and the
+# inverted ID decode takes the inverter's place at the register, and the
+# inverter is left without a load. Of the others an AO21 in group 013,
+# between the old drivers and the registers, is the fastest. An AO22 takes
 # the old value on B1 and the tie-high on B2, which leaves one pin on the
-# old net; an OA21 ORs the old value with a term made elsewhere.
-set flag_4_read [output 012 ao21_0 Y flag_4_read]
-connect 012 ao21_0 A1 $status_read
-connect 012 ao21_0 A2 $flag(4)
+# old net; an OA21 ORs the old value with a term made elsewhere, and both
+# take the tie-high from an inverter on group 013's tie net.
 proc insert_or {bit group cell kind first second} {
     set inst [find_inst [register u_regs.response_data\[$bit\]]]
     set d [$inst findITerm D]
@@ -219,15 +220,30 @@ proc insert_or {bit group cell kind first second} {
         oa21 {
             connect $group $cell A1 $old
             connect $group $cell A2 $first
-            connect $group $cell B $second
+            connect $group $cell B $::high
         }
     }
 }
-insert_or 8 013 ao21_0 ao21 $tap(address_id) $read_select
-insert_or 4 013 oa21_0 oa21 $flag_4_read $high
+set id_read_n [output 012 nand2_0 Y id_read_n]
+connect 012 nand2_0 A $tap(address_id)
+connect 012 nand2_0 B $read_select
+set id_bit [[find_inst [register u_regs.response_data\[8\]]] findITerm D]
+set id_inverter [[[$id_bit getNet] getFirstOutput] getInst]
+if {![string match INV* [[$id_inverter getMaster] getName]]} {
+    error "status_flags: the ID bit's old value does not come from an inverter"
+}
+set id_old_n [[$id_inverter findITerm A] getNet]
+$id_bit disconnect
+$id_bit connect [output 013 nand2_0 Y response_data_8]
+connect 013 nand2_0 A $id_old_n
+connect 013 nand2_0 B $id_read_n
+set flag_2_read [output 012 ao21_0 Y flag_2_read]
+connect 012 ao21_0 A1 $status_read
+connect 012 ao21_0 A2 $flag(2)
+insert_or 4 013 ao21_0 ao21 $status_read $flag(4)
 insert_or 3 013 ao22_0 ao22 $status_read $flag(3)
-insert_or 2 014 ao21_0 ao21 $status_read $flag(2)
-insert_or 1 014 ao22_0 ao22 $status_read $flag(1)
+insert_or 2 013 oa21_0 oa21 $flag_2_read {}
+insert_or 1 014 ao21_0 ao21 $status_read $flag(1)
 
 # Clocks of the flag registers
 #
@@ -271,6 +287,11 @@ puts "status_flags: [dict size $used] spare cells used"
 set listing [open $status_dir/used_spares.txt w]
 foreach name [lsort [dict keys $used]] {
     puts $listing $name
+}
+close $listing
+set listing [open $status_dir/flag_registers.txt w]
+foreach {bit name group flop event_n data} $flags {
+    puts $listing "spare_${flop}_dff_0 u_regs.status_flags\[$bit\]"
 }
 close $listing
 set listing [open $status_dir/scan_joins.txt w]

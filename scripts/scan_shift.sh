@@ -58,9 +58,14 @@ missing=$(comm -23 "$out/used_cells.txt" "$out/model_cells.txt" | tr '\n' ' ')
 [ -z "$missing" ] || fail "no model for $missing"
 
 # expected lengths from the stitching record, and the scan flop count; the
-# spare flip-flops stay off the chains until a fix uses them
+# spare flip-flops stay off the chains until a fix uses them, and a fix that
+# uses one puts it in the record
 plusargs=()
 flops=$(grep -E '^ *SDFH[A-Za-z0-9_]* ' "$netlist" | grep -cvE '^ *SDFH[A-Za-z0-9_]* +spare_')
+if [ -n "$record" ] && [ -f "$record" ]; then
+    used=$(grep -cE '^ +spare_[0-9]+_dff_[a-z0-9]+$' "$record" || true)
+    flops=$((flops + used))
+fi
 plusargs+=("+flops=$flops")
 longest=0
 if [ -n "$record" ]; then

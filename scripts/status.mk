@@ -82,9 +82,10 @@ STATUS_RESERVED_MIN_SETUP ?= 10.0
 # The four-state run also holds the event flags known after reset.
 status_xcheck: status_sources ## four-state reset run of the patched RTL, flags included
 	mkdir -p $(STATUS_DIR)
-	sed 's/\^dut.u_regs.config_ant_mute}/^dut.u_regs.config_ant_mute, ^dut.u_regs.status_flags}/' \
+	sed -e 's/\^dut.u_regs.config_ant_mute}/^dut.u_regs.config_ant_mute, ^dut.u_regs.status_flags}/' \
+	    -e 's/"ANT_MUTE"}/"ANT_MUTE", "FLAGS"}/' -e 's/localparam int OUTPUTS = 7;/localparam int OUTPUTS = 8;/' \
 	    scripts/xcheck.sv > $(STATUS_XCHECK_BENCH)
-	grep -q 'status_flags' $(STATUS_XCHECK_BENCH)
+	test $$(grep -c 'status_flags\|"FLAGS"\|OUTPUTS = 8' $(STATUS_XCHECK_BENCH)) -eq 3
 	$(MAKE) --no-print-directory xcheck XCHECK_RTL="$(STATUS_RTL_FILES)" XCHECK_BENCH=$(STATUS_XCHECK_BENCH) \
 	    OWN_CHECKS=$(STATUS_OWN)
 
@@ -103,4 +104,22 @@ status_own_checks: status_flags status_xcheck status_overflow ## every own check
 	    LAYOUT_DIR=$(STATUS_LAYOUT_DIR) OWN_CHECKS=$(STATUS_OWN) || status=1; \
 	$(MAKE) --no-print-directory check_spares SPARES_FINAL=$(STATUS_LAYOUT_DIR)/final.def \
 	    SPARES_USED=$(STATUS_LAYOUT_DIR)/used_spares.txt || status=1; \
+	exit $$status
+
+# Sign-off's checks of the ECO's configuration that need only the sources
+.PHONY: status_function status_ci status_signoff
+status_function: platform status_sources ## sign-off's source checks of release 2.1: lock, design, bench, coverage, mutants
+	signoff run signoff/bfw_status.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff_status_function
+
+# What continuous integration runs of release 2.1, on the layout that it routes
+status_ci: status_cases status_compare status_function status_flags status_equiv ## release 2.1's part of CI
+	$(MAKE) --no-print-directory check_spares SPARES_FINAL=$(STATUS_LAYOUT_DIR)/final.def \
+	    SPARES_USED=$(STATUS_LAYOUT_DIR)/used_spares.txt
+
+# Release 2.1's whole sign-off, with its own checks and the property check
+status_signoff: status_flags status_handoff ## sign-off of release 2.1's configuration, its reserved-track timing and own checks
+	status=0; \
+	signoff run signoff/bfw_status.toml --out $(BUILD)/signoff/bfw_status || status=1; \
+	$(MAKE) --no-print-directory status_reserved_timing status_own_checks status_formal status_formal_faults \
+	    || status=1; \
 	exit $$status
