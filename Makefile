@@ -92,7 +92,7 @@ layout_checks: gds ## sign-off's layout and timing checks on the routed design
 equiv_routed: gds ## prove the routed netlist equal to the RTL
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/final.v
 
-ci: model cases function gds early check_floorplan check_spares equiv_routed sram_clocks layout_checks ## what continuous integration runs
+ci: model cases function gds early check_floorplan check_spares equiv_routed sram_clocks layout_checks status_ci ## what continuous integration runs
 
 # power sources for sign-off's IR check, from the final layout's M7 straps
 bumps: finish ## regenerate signoff/bumps.toml from the final DEF
@@ -119,8 +119,9 @@ reserved_timing_run:
 
 # whole sign-off, outside CI
 .PHONY: signoff bumps reserved_timing reserved_timing_run
-signoff: gds handoff ## the layout, its hand-off views, sign-off, reserved-track timing and own checks
+signoff: gds handoff ## both releases' layouts, hand-off views, sign-off, reserved-track timing and own checks
 	status=0; \
 	signoff run signoff/bfw.toml || status=1; \
 	$(MAKE) reserved_timing own_checks handoff_pins || status=1; \
+	$(MAKE) status_signoff || status=1; \
 	exit $$status
