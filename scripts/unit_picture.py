@@ -33,7 +33,8 @@ UNITS = [
     ("repair buffers", 0x7f7f7f, r"^(rebuffer|hold|fanout|load_slew|input|output|split|wire)\d"),
     ("scan and other", 0xd9d9d9, None),
 ]
-CLOCK, REPAIR, OTHER = "clock tree", "repair buffers", "scan and other"
+SPARE, CLOCK, REPAIR, OTHER = "spare cells", "clock tree", "repair buffers", "scan and other"
+MARK = 0xff0000
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 # Scan and large nets would pull logic into whatever unit the chain or tree reaches next
 SKIPPED_PINS = {"SI", "SE", "CLK", "GCLK"}
@@ -125,7 +126,8 @@ def assign(components, nets, outputs):
             loads[source] += sinks
             for sink in sinks:
                 drivers[sink].append(source)
-    logic = {name: unit for name, unit in unit_of.items() if unit not in (CLOCK, REPAIR)}
+    # Spare cells give no vote, so that an ECO's logic around the spares it used keeps its own unit
+    logic = {name: unit for name, unit in unit_of.items() if unit not in (SPARE, CLOCK, REPAIR)}
     for neighbours in (loads, drivers):
         changed = True
         while changed:
@@ -143,41 +145,68 @@ def assign(components, nets, outputs):
     return unit_of
 
 
-def draw(components, unit_of, sizes, die, title, out, width):
+def draw(components, unit_of, sizes, die, title, out, width, marked=(), mark_label=None, window=None):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("units")
     layers = {unit: layout.layer(index + 1, 0) for index, (unit, _, _) in enumerate(UNITS)}
     macro_layer, text_layer, frame_layer = layout.layer(100, 0), layout.layer(101, 0), layout.layer(102, 0)
-    x0, y0, x1, y1 = die
-    top.shapes(frame_layer).insert(db.DBox(x0, y0, x1, y1))
+    mark_layer, ring_layer = layout.layer(110, 0), layout.layer(111, 0)
+    x0, y0, x1, y1 = window or die
+    shown = db.DBox(x0, y0, x1, y1)
+    top.shapes(frame_layer).insert(shown)
 
-    counts = collections.Counter()
+    counts, inside, banks = collections.Counter(), 0, False
+    margin = (x1 - x0) / 100
     for name, (master, x, y, orient) in components.items():
         w, h = sizes.get(master, (0.0, 0.0))
         if orient in ("E", "W", "FE", "FW"):
             w, h = h, w
         box = db.DBox(x, y, x + w, y + h)
+        if window:
+            if not box.overlaps(shown):
+                continue
+            box = box & shown
+        if name in marked:
+            top.shapes(mark_layer).insert(box)
+            top.shapes(ring_layer).insert(box.enlarged(margin, margin))
+            inside += 1
         if master.startswith("fakeram"):
             top.shapes(macro_layer).insert(box)
             label = _macro_label(name)
-            text = db.DText(label, db.DTrans(x + w / 2, y + h / 2))
+            banks |= label.startswith("g")
+            text = db.DText(label, db.DTrans(box.center().x, box.center().y))
             text.halign, text.valign = db.HAlign.HAlignCenter, db.VAlign.VAlignCenter
             top.shapes(text_layer).insert(text)
             continue
         top.shapes(layers[unit_of[name]]).insert(box)
         counts[unit_of[name]] += 1
 
-    # legend beside the die
-    left, step = x1 + 8, (y1 - y0) / (len(UNITS) + 2)
-    for index, (unit, _, _) in enumerate(UNITS):
+    # Legend beside the picture. Its texts keep their size in pixels at any zoom, so a long
+    # label widens it, and in a window it is scaled to keep the whole die's pixel sizes.
+    entries = [(unit, layers[unit]) for unit, _, _ in UNITS if counts[unit] or not window]
+    labels = [f"{unit} ({counts[unit]:,})" for unit, _ in entries]
+    if marked:
+        entries.insert(0, ("marked", mark_layer))
+        labels.insert(0, f"{mark_label} ({inside:,})")
+    text_width = 8.2 * max(map(len, labels + [title])) + 10
+    die_width = die[2] - die[0] + 16
+    legend = max(125, (9 + text_width * die_width / width) / (1 - text_width / width))
+    scale = 1.0
+    if window:
+        pixels = width / (die_width + legend)
+        scale = pixels * (x1 - x0) / (width - (16 + legend) * pixels)
+    step = min(scale * (die[3] - die[1]), y1 - y0) / (len(entries) + 2)
+    left = x1 + 8 * scale
+    for index, ((unit, layer), label) in enumerate(zip(entries, labels)):
         y = y1 - (index + 2) * step
-        top.shapes(layers[unit]).insert(db.DBox(left, y, left + 6, y + step * 0.7))
-        text = db.DText(f"{unit} ({counts[unit]:,})", db.DTrans(left + 9, y + step * 0.1))
+        top.shapes(layer).insert(db.DBox(left, y, left + 6 * scale, y + step * 0.7))
+        text = db.DText(label, db.DTrans(left + 9 * scale, y + step * 0.1))
         text.size = step * 0.55
         top.shapes(text_layer).insert(text)
-    for line, text in enumerate(("macro gN tM: bank group N,", "slot M, row 0 to the north")):
-        top.shapes(text_layer).insert(db.DText(text, db.DTrans(left, y0 + step * (0.6 - 0.6 * line))))
+    if banks:
+        for line, text in enumerate(("macro gN tM: bank group N,", "slot M, row 0 to the north")):
+            top.shapes(text_layer).insert(db.DText(text, db.DTrans(left, y0 + step * (0.6 - 0.6 * line))))
     heading = db.DText(title, db.DTrans(left, y1 - step * 0.8))
     heading.size = step * 0.6
     top.shapes(text_layer).insert(heading)
@@ -195,12 +224,14 @@ def draw(components, unit_of, sizes, die, title, out, width):
     _layer(view, index, 100, 0x000000, 1, width=2)
     _layer(view, index, 101, 0x000000, 1)
     _layer(view, index, 102, 0x000000, 1)
+    _layer(view, index, 110, MARK, 0)
+    _layer(view, index, 111, MARK, 1, width=3)
     view.max_hier()
-    view.zoom_box(db.DBox(x0 - 4, y0 - 4, left + 125, y1 + 4))
-    height = round(width * (y1 - y0 + 8) / (left + 129 - x0))
+    view.zoom_box(db.DBox(x0 - 4 * scale, y0 - 4 * scale, left + legend * scale, y1 + 4 * scale))
+    height = round(width * (y1 - y0 + 8 * scale) / (left + legend * scale + 4 * scale - x0))
     view.save_image(str(out), width, height)
     out.with_suffix(".gds").unlink()
-    return counts
+    return counts, inside
 
 
 def _macro_label(name):
@@ -228,13 +259,30 @@ def _layer(view, index, number, colour, hollow, width=1):
     view.insert_layer(view.end_layers(), props)
 
 
+def read_marks(path, components, layout_def):
+    names = [line.strip() for line in Path(path).read_text().splitlines() if line.strip()]
+    if not names:
+        sys.exit(f"unit_picture: {path} names no instance")
+    missing = [name for name in names if name not in components]
+    if missing:
+        sys.exit(f"unit_picture: not placed in {layout_def} ({len(missing)} of {len(names)} in {path}): "
+                 f"{', '.join(missing[:5])}")
+    return set(names)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("layout_def", type=Path)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--title")
+    parser.add_argument("--mark", type=Path, help="instances to draw in red on top, one name a line")
+    parser.add_argument("--mark-label", help="legend line of the marked instances")
+    parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"), help="zoom window in um")
     args = parser.parse_args()
+    if args.window and (args.window[0] >= args.window[2] or args.window[1] >= args.window[3]):
+        parser.error("--window needs X0 < X1 and Y0 < Y1")
 
     sizes, outputs = read_lefs(args.lef)
     components, nets, die = read_def(args.layout_def)
@@ -243,11 +291,18 @@ def main():
     missing = sorted({master for master, *_ in components.values() if master not in sizes})
     if missing:
         sys.exit(f"unit_picture: no LEF size for {', '.join(missing[:5])}")
+    marked = read_marks(args.mark, components, args.layout_def) if args.mark else set()
     unit_of = assign(components, nets, outputs)
     args.out.parent.mkdir(parents=True, exist_ok=True)
-    counts = draw(components, unit_of, sizes, die, f"bfw units, {args.layout_def.name}", args.out, args.width)
+    title = args.title or f"bfw units, {args.layout_def.name}"
+    label = (args.mark_label or f"marked in {args.mark.name}") if args.mark else None
+    counts, inside = draw(components, unit_of, sizes, die, title, args.out, args.width, marked, label, args.window)
     for unit, _, _ in UNITS:
         print(f"{unit:22s} {counts[unit]:7d}")
+    if marked:
+        print(f"{'marked':22s} {inside:7d}")
+        if inside < len(marked):
+            print(f"unit_picture: {len(marked) - inside} marked instances lie outside the window", file=sys.stderr)
     placed = sum(counts.values())
     if counts[OTHER] > placed / 4:
         sys.exit(f"unit_picture: {counts[OTHER]} of {placed} cells have no unit; the instance names may have changed")
