@@ -11,8 +11,71 @@ interface specification.
 
 The figures below are from sign-off's recorded run of release 1.2 (commit
 b57ef8e) and from the hand-off views of the same layout. A figure from
-another run names that run. Releases 1.3 and 2.0 change only what the next
-two sections describe.
+another run names that run. Releases 1.3, 2.0 and 2.1 change only what the
+next three sections describe.
+
+
+Release 2.1: STATUS event flags
+-------------------------------
+
+Release 2.1 is release 2.0 with four sticky event flags in ``STATUS`` bits
+1 to 4, which software can read instead of reading and clearing the four
+counters (interface specification, Event flags). ``ID`` reads 0xBF70_0308
+for ``N_ANT`` = 8, which tells software that the flags are present. A flag
+is set by every event that its counter counts, a write of 1 clears it, and
+``rst_core_n`` clears it; ``rst_fh_n`` and ``rst_reg_n`` keep it. Nothing
+else at the ports changes.
+
+The change is made in metal alone on release 2.0's layout, with 42 of its
+spare cells: every cell keeps its master, place and threshold voltage, and
+the fill is the same. The outline, pins, pin shapes and pin order are
+release 1.3's (``make status_handoff`` holds the hand-off LEF to the pin
+table), so a top built against release 2.0's LEF takes release 2.1's
+unchanged. The Liberty models have the same arcs, with port timing read
+again from the new layout; the GDS, netlist and SPEF are new.
+
+.. list-table:: Masks of the metal-only revision
+   :header-rows: 1
+
+   * - layers
+     - change
+   * - base layers (wells, implants, active, gate, contacts, M0, V0)
+     - none
+   * - M1
+     - new via enclosures at the spare cells' pins; no M1 wire
+   * - V1 to V5, M2 to M6
+     - rerouted nets, in the west region (x below 45 um, y below 125 um)
+   * - V6, M7
+     - none (the reserved M7 tracks are as before)
+
+The four flag registers are spare flip-flops on ``clk_core`` leaves of the
+register block and sit on scan chain 0, which grows from 728 to 732
+flip-flops (the other ``clk_core`` chains hold 727); 127 spare flip-flops
+stay off the chains.
+
+.. list-table:: Spare cells left after release 2.1
+   :header-rows: 1
+
+   * - region
+     - groups
+     - left
+   * - west
+     - 24
+     - 20 ``clk_core`` flip-flops and the 11 domain flip-flops, 20 ``NAND2x2``, 19 ``NOR2x1``, 35 ``INVx2``, 22 ``BUFx4``, 21 ``AO21x2``, 18 ``OA21x2``, 19 ``AO22x2``
+   * - east
+     - 48
+     - all, 48 of each type (96 ``INVx2``)
+   * - central channel
+     - 24
+     - all, 24 of each type (48 ``INVx2``)
+   * - bank-pair channels
+     - 24
+     - all, 24 of each type (48 ``INVx2``)
+
+The groups next to the register block that the change used
+(``spare_000`` to ``spare_002`` and ``spare_012`` to ``spare_015``) keep
+only a few cells; a later fix of the register block finds whole groups at
+``spare_003``, ``spare_004``, ``spare_016`` and above.
 
 
 Release 2.0: full spin with spare cells

@@ -89,3 +89,10 @@ that decided something.
      - the release 2.0 runs from a clean checkout, with the worst paths, the
        summary of its recorded sign-off run and the DRC windows that no draw
        checked
+   * - ``status-flags-2.1.rst``, ``signoff-excerpt-2.1.txt``,
+       ``drc-windows-2.1.txt``
+     - release 2.1, the ``STATUS`` event flags in metal alone: the change
+       as built (spare cells by group, rerouted nets, layers), the trials,
+       failed ones included, the equivalence proof, the figures against
+       release 2.0, the summary of its recorded sign-off run and the DRC
+       windows that hold the rerouted nets

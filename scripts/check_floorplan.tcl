@@ -49,10 +49,15 @@ check [expr {abs($width / $height - 1.5) < 0.015}] \
     [format "aspect ratio %.3f is 3:2 within 1%%" [expr {$width / $height}]]
 
 # Utilization and legality
+#
+# Fill, which a final DEF holds, does not count.
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+        continue
+    }
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         lappend macros $inst
@@ -316,10 +321,21 @@ check $power_pins_ok "supply pins on M7"
 # scan_out. It must stay in one clock domain, and a synchronizer's first
 # stage must be followed by its own second stage.
 # Spare flip-flops stay off the chains by plan; the spare check holds them.
+# Those that a metal-only fix took (FLOORPLAN_USED_SPARES lists them) are
+# scan flops like any other.
+set used_spares {}
+if {[info exists ::env(FLOORPLAN_USED_SPARES)]} {
+    set listing [open $::env(FLOORPLAN_USED_SPARES)]
+    foreach name [split [string trim [read $listing]] "\n"] {
+        dict set used_spares $name 1
+    }
+    close $listing
+}
 proc is_scan_flop {inst} {
-    global scan_flop_to
+    global scan_flop_to used_spares
+    set name [$inst getName]
     return [expr {[string match $scan_flop_to* [[$inst getMaster] getName]]
-        && ![string match spare_* [$inst getName]]}]
+        && (![string match spare_* $name] || [dict exists $used_spares $name])}]
 }
 
 proc is_repeater {inst} {

@@ -99,7 +99,8 @@ status_reserved_timing: status_flags ## the ECO's layout timed with the reserved
 
 status_own_checks: status_flags status_xcheck status_overflow ## every own check on the ECO's layout
 	status=0; \
-	DEF=$(STATUS_LAYOUT_DIR)/final.def $(MAKE) --no-print-directory check_floorplan || status=1; \
+	DEF=$(STATUS_LAYOUT_DIR)/final.def FLOORPLAN_USED_SPARES=$(STATUS_LAYOUT_DIR)/used_spares.txt \
+	    $(MAKE) --no-print-directory check_floorplan || status=1; \
 	$(MAKE) --no-print-directory scan_shift check_cells check_gds track_use sram_clocks \
 	    LAYOUT_DIR=$(STATUS_LAYOUT_DIR) OWN_CHECKS=$(STATUS_OWN) || status=1; \
 	$(MAKE) --no-print-directory check_spares SPARES_FINAL=$(STATUS_LAYOUT_DIR)/final.def \
