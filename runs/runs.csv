@@ -45,3 +45,6 @@ date,commit,run,stage,clk_core_wns_ps,clk_core_tns_ps,hold_wns_ps,overflow,drc,c
 2026-12-26,a5b80a5 (working tree),release 2.0 attempt 1: routed ECO timed with the reserved-track coupling x2,routed and signed-off checks,14.3,0,0.96,3,0,59880,9551.8,release 2.0 record run: SIGNOFF PASS (29); reserved-track coupling x2 +13.1 ps (first layout +6.9; target +7.4); power 154.89 mW unchanged
 2026-12-26,0166c52,release 2.0 make signoff and signoff --release (clean checkout),routed and signed-off checks,14.3,0,0.96,3,0,59880,9551.8,SIGNOFF PASS (30 incl. record) in both; layout byte for byte; reserved-track and own checks pass; make signoff 52 minutes
 2026-12-26,a431f9b,CI rehearsal (clean clone empty home),CI,,,,,,,,make ci passed in 25.0 minutes beside the --release run; layout byte for byte the recorded one
+2026-12-26,4682c82 (working tree),release 2.1 ECO trial E3: keep-outs on M7's free tracks,routed and signed-off checks,8.1,0,0.87,0,0,59880,9551.8,SIGNOFF FAIL (electrical: slew 350 ps on the positive access_data[2] tap and 330 ps on a scan_en leaf); 89 nets rerouted; setup at response_data[2]
+2026-12-26,4682c82 (working tree),release 2.1 ECO trial E5: read gates matched to slack,routed and signed-off checks,10.3,0,0.87,0,0,59880,9551.8,all checks but the record passed; setup at response_data[8]; reserved-track coupling x2 +5.2 ps (target +10)
+2026-12-26,92a07e3,release 2.1 record (signoff run signoff/bfw_status.toml --record),routed and signed-off checks,14.3,0,0.86,0,0,59880,9551.8,every check passed but faults (one fault's file missing; --only faults then 11 of 11); 86 nets rerouted; reserved-track coupling x2 +10.9 ps; overflow is the ECO's incremental global route

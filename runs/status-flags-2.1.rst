@@ -165,3 +165,59 @@ Checks seen to fail
   each failed at least one run, except the one in which a clear wins over
   an event in the same cycle, which only the property ``set_despite_clear``
   shows.
+
+Figures against release 2.0
+---------------------------
+
+Release 2.0's figures are from its recorded sign-off run (layout of
+a5b80a5), release 2.1's from the recorded run of the ECO's layout (ECO of
+92a07e3, final DEF a00d5489da3f, GDS 1c722c884819) and the own checks on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1
+   * - setup WNS at SS (``func``)
+     - +14.3 ps
+     - +14.3 ps (the same MAC path); the five ``response_data`` bits keep
+       more
+   * - setup at SS, reserved-track coupling x 2
+     - +13.1 ps
+     - +10.9 ps at ``response_data[4]`` (target at least +10)
+   * - hold WNS at FF
+     - +0.96 ps
+     - +0.86 ps (``u_apply.delay_line[4][45]`` to
+       ``u_core_reset_sync.stage1``'s scan input, on ``leaf_38``)
+   * - ``clk_core`` skew, mean arrival at SS and FF
+     - 28.6 ps, 309.5 and 189.2 ps
+     - 28.6 ps, 309.5 and 189.2 ps
+   * - SRAM clock leads at SS and FF
+     - 105.1 to 124.4 ps, 55.8 to 73.9 ps
+     - 105.1 to 124.4 ps, 55.8 to 73.9 ps
+   * - power on the workload, standard-cell area
+     - 154.89 mW, 9,551.8 um2
+     - 154.89 mW, 9,551.8 um2 (the same cells)
+   * - static IR drop, SLVT share
+     - 1.04%, 6.8%
+     - 1.04%, 6.8%
+   * - global-route overflow
+     - 3 edges after the stage's repair
+     - 0 edges in the ECO's incremental route
+   * - nets rerouted, cells changed
+     - 
+     - 86 (goal at most 150); none added, removed, moved or resized
+   * - scan flip-flops on chains
+     - 11,366 (chain 0: 728)
+     - 11,370 (chain 0: 732), shift simulation of all 16 chains passes
+   * - hand-off LEF against release 1.3's pin table
+     - 488 pins, same order, 678 shapes
+     - the same
+
+Sign-off's bench, coverage, mutant, gate-level simulation, equivalence,
+``rtl``, structure, crossings, LVS, DRC (default draw), grid, IR and
+frozen checks all pass on the ECO's configuration. The four-state run
+shows the flags known 30 ns after the reset's release, the bench's twelve
+runs pass on the patched RTL and on the ECO's netlist, and the property
+check proves its 33 properties.
