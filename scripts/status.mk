@@ -92,7 +92,7 @@ status_xcheck: status_sources ## four-state reset run of the patched RTL, flags 
 status_overflow: status_flags ## overflowed gcell edges of the ECO's incremental global route
 	$(PYTHON) scripts/route_overflow.py --eco --max $(ROUTE_OVERFLOW_MAX) $(STATUS_LAYOUT_DIR)/eco.log
 
-status_reserved_timing: status_flags ## the ECO's layout timed with the reserved M7 tracks filled, coupling counted twice
+status_reserved_timing: status_sources status_synth status_flags ## the ECO's layout timed with the reserved M7 tracks filled, coupling counted twice
 	$(MAKE) --no-print-directory reserved_timing_run LAYOUT_DIR=$(STATUS_LAYOUT_DIR) \
 	    SIGNOFF_CONFIG=signoff/bfw_status.toml RESERVED_DIR=$(STATUS_DIR)/reserved \
 	    RESERVED_OUT=$(STATUS_DIR)/signoff_reserved RESERVED_MIN_SETUP=$(STATUS_RESERVED_MIN_SETUP)
@@ -118,7 +118,7 @@ status_ci: status_cases status_compare status_function status_flags status_equiv
 	    SPARES_USED=$(STATUS_LAYOUT_DIR)/used_spares.txt
 
 # Release 2.1's whole sign-off, with its own checks and the property check
-status_signoff: status_flags status_handoff ## sign-off of release 2.1's configuration, its reserved-track timing and own checks
+status_signoff: status_sources status_synth status_flags status_handoff ## sign-off of release 2.1's configuration, its reserved-track timing and own checks
 	status=0; \
 	signoff run signoff/bfw_status.toml --out $(BUILD)/signoff/bfw_status || status=1; \
 	$(MAKE) --no-print-directory status_reserved_timing status_own_checks status_formal status_formal_faults \
