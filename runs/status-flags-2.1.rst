@@ -220,4 +220,24 @@ Sign-off's bench, coverage, mutant, gate-level simulation, equivalence,
 frozen checks all pass on the ECO's configuration. The four-state run
 shows the flags known 30 ns after the reset's release, the bench's twelve
 runs pass on the patched RTL and on the ECO's netlist, and the property
-check proves its 33 properties.
+check proves its 33 properties. Sign-off's mutant check on the patched
+design caught 28 of 30 drawn mutants (18 of 20 in control logic); the four
+survivors lie outside the flag logic (a bank's write select, a FIFO gate's
+clock, and two reset-handshake terms), and the one mutant of the flag
+logic that the bench cannot catch, a clear that wins over an event in the
+same cycle, is caught by the property ``set_despite_clear`` of each flag
+(its planted copy ``clear_wins`` fails all four).
+
+DRC where the change rerouted nets
+----------------------------------
+
+The 86 rerouted nets lie in 34 of the 600 windows of sign-off's DRC grid
+(``scripts/status_drc_windows.py``, ``runs/drc-windows-2.1.txt``). The
+recorded run's draw and eight more draws (``make drc_seeds``, seeds 1 to
+8, on ``signoff/bfw_status.toml``) passed with no judged marker and
+checked 356 of the 600 windows, 29 of the 34. The five left unchecked are
+windows (0, 1), (0, 2), (0, 3), (1, 0) and (1, 1), at the die's
+south-west corner (x below 20 um, y below 40 um), where spare groups 000
+and 001 stand; they hold 1, 15, 4, 5 and 2 of the rerouted nets. The draws
+favour windows with more signal wire, and no draw of the nine took these.
+The router reported no violation over the whole die.
