@@ -89,6 +89,10 @@ that decided something.
      - the release 2.0 runs from a clean checkout, with the worst paths, the
        summary of its recorded sign-off run and the DRC windows that no draw
        checked
+   * - ``release-2.1.rst``
+     - the release 2.1 runs: the record, the two clean ``make signoff``
+       runs (the first found a missing make dependency), ``--release``,
+       CI and the DRC draws
    * - ``status-flags-2.1.rst``, ``signoff-excerpt-2.1.txt``,
        ``drc-windows-2.1.txt``
      - release 2.1, the ``STATUS`` event flags in metal alone: the change

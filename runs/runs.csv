@@ -48,3 +48,5 @@ date,commit,run,stage,clk_core_wns_ps,clk_core_tns_ps,hold_wns_ps,overflow,drc,c
 2026-12-26,4682c82 (working tree),release 2.1 ECO trial E3: keep-outs on M7's free tracks,routed and signed-off checks,8.1,0,0.87,0,0,59880,9551.8,SIGNOFF FAIL (electrical: slew 350 ps on the positive access_data[2] tap and 330 ps on a scan_en leaf); 89 nets rerouted; setup at response_data[2]
 2026-12-26,4682c82 (working tree),release 2.1 ECO trial E5: read gates matched to slack,routed and signed-off checks,10.3,0,0.87,0,0,59880,9551.8,all checks but the record passed; setup at response_data[8]; reserved-track coupling x2 +5.2 ps (target +10)
 2026-12-26,92a07e3,release 2.1 record (signoff run signoff/bfw_status.toml --record),routed and signed-off checks,14.3,0,0.86,0,0,59880,9551.8,every check passed but faults (one fault's file missing; --only faults then 11 of 11); 86 nets rerouted; reserved-track coupling x2 +10.9 ps; overflow is the ECO's incremental global route
+2026-12-27,05dd1b8,CI rehearsal (clean clone empty home),CI,,,,,,,,make ci passed in 38.9 minutes with release 2.1's part (3 minutes of it on a built tree) while a clean make signoff and two DRC draws shared the machine; both layouts byte for byte the recorded ones
+2026-12-27,a3f80c2,release 2.1 make signoff and signoff --release (clean checkout),routed and signed-off checks,14.3,0,0.86,0,0,59880,9551.8,release 2.0 SIGNOFF PASS (30) and release 2.1 SIGNOFF PASS (31 incl. frozen and record) in make signoff (exit 0; 58 minutes on reused layouts); --release SIGNOFF PASS (31); both layouts byte for byte; reserved-track coupling x2 +10.9 ps
