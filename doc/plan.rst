@@ -2107,3 +2107,297 @@ stay at release 2.0's +14.3 ps (the worst paths are elsewhere), with the
 +0.96 ps, and the coupled setup at about +13 ps. The global route's
 overflow is expected to stay at release 2.0's 3 edges, since the new wires
 are local to the west region.
+
+Four-column derivative (``bfw_n4``)
+-----------------------------------
+
+The specification accepts 4 to 8 antenna columns. ``bfw_n4`` is release
+2.1's function at ``N_ANT`` = 4, built as a second product beside the
+eight-column block, which stays as released. At four columns the RTL builds
+beam-table half 0 and weight-bank half 0 alone, so the derivative has nine
+macros (BT0 and the eight half-0 bank macros), a 128-bit antenna stream and
+an outline of its own. This section plans it through its first full pass.
+
+Names and sizes
+~~~~~~~~~~~~~~~
+
+.. list-table:: The derivative against the eight-column block
+   :header-rows: 1
+
+   * - item
+     - ``bfw`` (release 2.1)
+     - ``bfw_n4``
+   * - top module and level
+     - ``bfw``
+     - ``bfw_n4``, a wrapper that sets ``N_ANT`` = 4 on ``bfw`` (instance
+       ``u_bfw``), so that no GDS, LEF, Liberty or netlist cell name is shared
+   * - sign-off configuration
+     - ``signoff/bfw.toml``, ``signoff/bfw_status.toml``
+     - ``signoff/bfw_n4.toml``
+   * - ``ID``
+     - 0xBF70_0308
+     - 0xBF70_0304
+   * - macros
+     - 18
+     - 9
+   * - ``ant_data``
+     - 256 bits
+     - 128 bits
+   * - synthesized cells
+     - 51,885 (11,370 registers)
+     - about 35,000 (about 7,400 registers), planned
+   * - placed cells
+     - 59,000
+     - about 44,000, planned
+   * - standard-cell area, taps and spares
+     - 9,552 um2
+     - about 7,100 um2, planned
+
+Clocks, modes, port prefixes, scan ports and bench figures are the
+eight-column block's. Each column costs about 4,100 placed cells, and the
+half-1 write registers and W1 rows go with the columns. The first synthesis
+replaces these estimates, and its record gives the cells of each unit against
+the eight-column build, so that a derivative that kept the eight-column logic
+shows there (Bowerbird-BFW design review, H4).
+
+Die
+~~~
+
+The rule is the block's (Die size above), with ``M`` = 9 x 16.72 x 84.00 =
+12,640.3 um2. At ``C`` = 7,100 um2 the core is (12,640.3 + 7,100) / 0.60 =
+32,900 um2, the unsnapped width sqrt(1.5 x 32,900) = 222.2 um, so ``W`` =
+129 x 1.728 = 222.912 um and ``H`` = 69 x 2.16 = 149.04 um, at 59.4%
+utilization. ``C`` is taken from the first placement (cells, taps and
+spares), the outline is then fixed by the same rule, and it joins the
+derivative's locked limits with its closure.
+
+A height of 149 um holds one row of 84 um macros and not two, so the
+eight-column arrangement of two rows around a central channel cannot be
+reused.
+
+Floorplan
+~~~~~~~~~
+
+The nine macros stand in one row flush with the north edge, in the
+eight-column north row's order and orientations: BT0 at the west end facing
+west (R0), then the four pairs, slot 0 mirrored (MY) and slot 1 in R0, each
+pair's two slots facing a 12 um pair channel and neighbouring pairs back to
+back at 0.072 um. The row is 9 x 16.72 + 4 x 12.0 + 4 x 0.072 = 198.77 um
+wide (198.8 um once each origin is on the site grid). It stands flush with
+the east edge, which leaves a west strip of 222.912 - 198.8 = 24.1 um beside
+it, and the whole width below it as the logic band, y = 0 to 65.04 um.
+
+North-row orientation puts each bank's read pins at the south end of its pin
+edge (y = 65.0 to 101.6 um), facing the band, and its address, enables and
+clock at the north end. The row's y origin, 149.04 - 84.00 = 65.04 um, is
+1,355 x 0.048 um, so the M4 pins are on track with no shift.
+
+.. list-table:: Regions at ``W`` = 222.912 um (um, origin at the south-west corner)
+   :header-rows: 1
+
+   * - region
+     - x
+     - y
+     - contents
+   * - west strip
+     - 0 to 24.1
+     - 0 to 149.04
+     - ingress FIFO and decompressor beside BT0's pins, ``sec_*`` side
+   * - macro row
+     - 24.1 to 222.912
+     - 65.04 to 149.04
+     - BT0 and the eight half-0 bank macros
+   * - pair channels g0 to g3
+     - 12 um each, mouths at x = 57.6, 103.1, 148.6 and 194.1 (west edges)
+     - 65.04 to 149.04
+     - slot select, W1, address and write registers, hold buffers
+   * - band, west part
+     - 24.1 to 90
+     - 0 to 65.04
+     - expander, register block, apply control, ``iq_*`` side
+   * - band, middle
+     - 90 to 150
+     - 0 to 65.04
+     - layer-sample delay line, write bus and bank addresses running east
+   * - W2 fence
+     - 176 to 222.9
+     - 48 to 65.04
+     - W2 group select under the east end of the row
+   * - MAC columns
+     - 150 to 222.9
+     - 0 to 48, column ``a`` in the ``a``-th band of 12 um from the north
+     - W3, multipliers, adders, output registers on the east edge
+
+The data flow sets this. The expander reads BT0 through the west strip and
+sends its write bus (128 bits of data and about 16 of address and control)
+east along the band's top to the four pair-channel mouths, where it turns
+north to the write registers, as in the eight-column north row. Each read
+lands in W1 in its pair channel. The W1 outputs of the four groups, 512
+wires, run east on M6 over the row's south end to W2, and W2 sends each
+column its 32 bits of the 128-bit weight vector south into the column bands.
+The layer sample leaves the apply control in the band's west part and
+follows the weight through its delay line along the band's middle to the W3
+registers. The columns drive ``ant_*`` on the east edge, so the output
+registers stand along it.
+
+The MAC columns take about 1,900 um2 of cells in 72.9 x 48 = 3,499 um2,
+near 55% with W3 and the output registers. The west units keep their
+eight-column size, about 2,850 um2, over the west strip and the band's west
+part (24.1 x 149.04 + 65.9 x 65.04 = 7,878 um2), near 36%, because the
+expander, the register block and their buses to BT0 need the room.
+
+Weight broadcast and read path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read path is the eight-column north row's: ``rd_out`` to W1 within the
+pair channel, 239.8 + 2.1 + 52.5 + 33.0 ps plus uncertainty, with 360 ps
+left of 709 ps at SS. The farthest W1 is group g0's, at x = 64 um with read
+pins from y = 65 to 101.6 um. W2 stands at x = 176 to 222.9 um and y = 48
+to 65 um, so the longest W1 to W2 route is about 158 um in x and 53 um in y,
+under the 200 um that the eight-column budget allows (Weight broadcast
+above, 289 ps of slack). From W2 the farthest W3 is column 3's, at the west
+end of band y = 0 to 12 um, about 26 + 60 = 86 um away, under that budget's
+100 um. The bank addresses run from the apply control (x = 60, y = 30 um)
+to group g3's address registers at the north end of its channel (x = 200,
+y = 146 um), 140 + 116 = 256 um, under the eight-column 282 um. Every hop
+therefore fits one cycle at SS with more than 250 ps to spare, with the
+pipeline and latency unchanged.
+
+Pins
+~~~~
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - count
+     - layer
+     - position
+   * - west
+     - ``sec_*``
+     - 67
+     - M4
+     - y = 70 to 140 um, beside BT0 and the ingress
+   * - west
+     - ``iq_*``
+     - 39
+     - M4
+     - y = 20 to 60 um, beside the apply control
+   * - east
+     - ``ant_data``, ``ant_first``, ``ant_valid``
+     - 130
+     - M4
+     - antenna ``a`` in the ``a``-th 12 um band from y = 48 um down,
+       ``ant_first`` and ``ant_valid`` at y = 24 um
+   * - south
+     - ``reg_*``, ``clk_fh``, ``clk_reg``, the three resets, ``scan_en``,
+       the scan ports of all 16 chains
+     - 121
+     - M3
+     - x = 2 to 70 um
+   * - south
+     - ``clk_core``
+     - 1
+     - M7
+     - x = 110.672 um, track 1 of period 36, the block track nearest the
+       middle
+
+The edges hold these easily. On M4 at 0.048 um the west edge has 3,105
+tracks for 106 pins, and the east edge's band below the row 1,355 tracks
+for 130. On M3 at 0.036 um, 68 um of the south edge give 1,889 tracks for
+121 pins. Pins are placed by script from these sides, in port order, on
+tracks, and every pin side is held by the floorplan check.
+
+Keep-outs, M7 and grid
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pair channels get the 50% partial blockage of the block. The band's top
+4 um under the row, where the write bus and the W1 buses turn, is held to
+50% as well. On M7 the block keeps off tracks 15 to 32 of every 3.072 um
+period from the west edge, which are 222.912 / 3.072 = 72 periods and 36
+tracks. The grid keeps the block's straps and pitches (M5 0.216 um and M6
+0.544 um every 2.7 um, M7 0.544 um on tracks 38 and 7 of every period) and
+its macro grid over each macro's M4 stripes.
+
+Bumps keep the block's 49.152 um grid and offsets, which fall on the straps
+for any die width. Within 222.912 x 149.04 um that gives VDD at x = 14.736 +
+49.152i (i = 0 to 4) and y = 12.288 + 49.152j (j = 0 to 2), 15 bumps, and
+VSS at x = 37.328 + 49.152i (i = 0 to 3) and y = 36.864 + 49.152j (j = 0 to
+2), 12 bumps. The derivative draws about 95 mW (nine macros at 2.5 mW and
+four columns in place of eight), against 155 mW on 24 VDD bumps in the
+eight-column block, whose worst rail dropped 1.04%. Current per bump is
+about 6.3 mW against 6.5 mW there, and the farthest point lies no farther
+from a bump, so the drop is planned near 1.1%, well inside 3%.
+
+Clocks
+~~~~~~
+
+``clk_core`` enters on M7 at x = 110.672 um on the south edge. With no macro
+over the pin, the root buffer stands just north of it at the band's middle
+(111.5, 56 um). The root's loads are split into four quadrants by x and by
+the row's south edge. The two row quadrants get trunk buffers at the band's
+top under the row (y = 60 um), which feed the pair channels and the west
+strip's upper half, and the two band quadrants get theirs at y = 30 um.
+The port registers of ``iq_*`` (x = 25 um) and ``ant_*`` (x = 220 um) are then
+86 and 109 um from the root, closer than in the eight-column block, and one
+balanced tree reaches both within the 35 ps port skew. ``clk_fh`` and
+``clk_reg`` enter on the south edge at the west end and feed their small
+trees in the west strip and the band's west part.
+
+The SRAM branch is the block's: a buffer beside the root fed from the
+port, one row buffer whose net runs along the nine clock pins at the north
+end of the row, and a buffer beside each pin. The SRAM clock window follows
+from the same paths as in the block (SRAM clock window above). The read
+path to W1 and the write path from the pair-channel registers are the
+eight-column north row's, with the same wires, so the bounds stand: every
+macro leads the mean register arrival by 70 to 155 ps at SS and 40 to 150 ps
+at FF. The branch's extra length is the run from the pin up to the row,
+about 150 um, which the branch buffers absorb, and delay buffers set the
+lead where the branch comes early.
+
+Scan and spares
+~~~~~~~~~~~~~~~
+
+Sixteen chains as in the block: 14 on ``clk_core``, balanced within 10%
+(about 520 flops each), one on ``clk_fh`` and one on ``clk_reg``, stitched
+by location after global placement, with the scan ports on the south edge.
+Spare groups follow release 2.0's rule, so every register lies within 20 um
+of a group. The groups stand on a 16 um grid over the west strip and the
+band, and three stand up each pair channel, about 75 groups of 11 cells,
+with clock-domain flip-flops in the west groups where ``clk_fh`` and
+``clk_reg`` registers stand.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Expected figures at the first full pass
+   :header-rows: 1
+
+   * - figure
+     - target (Bowerbird-BFW block implementation specification, Targets)
+     - expected
+   * - setup at SS
+     - met, positive slack
+     - +10 ps or more, from the eight-column paths, which do not lengthen
+   * - hold at FF
+     - met
+     - met after routed repair
+   * - placed cells
+     - (88,000 setting)
+     - about 44,000
+   * - utilization at first placement
+     - 60%
+     - 59 to 60%
+   * - IR drop per rail
+     - 3%
+     - about 1.1%
+   * - SLVT share
+     - 25% or less
+     - about 7%
+   * - RE rate
+     - 176 M RE/s
+     - 176.3 M RE/s, the block's bench
+   * - latency
+     - 21 cycles
+     - 17 cycles
