@@ -1,9 +1,12 @@
 #!/bin/bash
-# Prove a layout netlist of bfw equal to the RTL with eqcheck
+# Prove a layout netlist of bfw, or of the top named by TOP, equal to the RTL with eqcheck
 # usage: tools/equiv.sh NETLIST
 # Environment: EQUIV_DIR, EQUIV_REF, EQUIV, EQUIV_BUDGET, PLATFORM_DIR, SYNTH_DIR,
 # RTL_FILES, RTL_INCLUDES, THREADS
 set -euo pipefail
+
+export TOP=${TOP:-bfw}
+top=$TOP
 
 netlist=$1
 
@@ -38,7 +41,7 @@ fi
 # scan_out stays as a wire, so that whatever drives it still reads. Instances
 # without a single connection (taps, fill, decaps) have no Liberty function.
 perl -0777 -pe '
-    s/^(module\s+bfw\s*\([^;]*?)\bscan_out\s*,\s*/$1/m or s/^(module\s+bfw\s*\([^;]*?),\s*scan_out\s*\)/$1)/m
+    s/^(module\s+$ENV{TOP}\s*\([^;]*?)\bscan_out\s*,\s*/$1/m or s/^(module\s+$ENV{TOP}\s*\([^;]*?),\s*scan_out\s*\)/$1)/m
         or die "equiv: no scan_out in the port list\n";
     s/^(\s*)output(\s+\[15:0\]\s+scan_out\s*;)/$1wire$2/m
         or die "equiv: no scan_out output\n";
@@ -55,8 +58,8 @@ cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: 'bfw'
-verilog_design2_top: 'bfw'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: [$libraries]
 mode: replace
 golden_x: free

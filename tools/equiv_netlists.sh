@@ -1,5 +1,5 @@
 #!/bin/bash
-# Prove a layout netlist of bfw equal to a synthesized netlist with eqcheck
+# Prove a layout netlist of bfw, or of the top named by TOP, equal to a synthesized netlist with eqcheck
 # usage: tools/equiv_netlists.sh GOLDEN_NETLIST NETLIST
 # Environment: EQUIV_DIR, EQUIV, EQUIV_BUDGET, PLATFORM_DIR, THREADS
 #
@@ -8,6 +8,9 @@
 # the patched RTL's own synthesis, whose proof against the RTL has its hints,
 # the two proofs together cover it.
 set -euo pipefail
+
+export TOP=${TOP:-bfw}
+top=$TOP
 
 golden=$1
 netlist=$2
@@ -29,7 +32,7 @@ rm -f "$work"/job.yaml "$work"/equiv.log "$work"/report.json
 # Both sides without scan_out and physical cells, as tools/equiv.sh takes the layout's
 strip_scan_out() {
     perl -0777 -pe '
-        s/^(module\s+bfw\s*\([^;]*?)\bscan_out\s*,\s*/$1/m or s/^(module\s+bfw\s*\([^;]*?),\s*scan_out\s*\)/$1)/m
+        s/^(module\s+$ENV{TOP}\s*\([^;]*?)\bscan_out\s*,\s*/$1/m or s/^(module\s+$ENV{TOP}\s*\([^;]*?),\s*scan_out\s*\)/$1)/m
             or die "equiv_netlists: no scan_out in the port list\n";
         s/^(\s*)output(\s+\[15:0\]\s+scan_out\s*;)/$1wire$2/m
             or die "equiv_netlists: no scan_out output\n";
@@ -45,8 +48,8 @@ cat > "$work/job.yaml" <<JOB
 input_paths:
   - 'in/golden.v'
   - 'in/net.v'
-verilog_design1_top: 'bfw'
-verilog_design2_top: 'bfw'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: [$libraries]
 mode: replace
 golden_x: free
