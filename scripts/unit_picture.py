@@ -60,7 +60,7 @@ def read_lefs(paths):
     return sizes, outputs
 
 
-def read_def(path):
+def read_def(path, prefix=""):
     components, nets = {}, []
     section, units, die = None, 1000, None
     net = None
@@ -84,6 +84,7 @@ def read_def(path):
                 continue
             if section == "COMPONENTS" and words[0] == "-":
                 name, master = words[1].replace("\\", ""), words[2]
+                name = name[len(prefix):] if prefix and name.startswith(prefix) else name
                 if PHYSICAL.match(master):
                     continue
                 match = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
@@ -99,7 +100,9 @@ def read_def(path):
                 head = " ".join(words).split("+", 1)
                 for instance, pin in re.findall(r"\( (\S+) (\S+) \)", head[0]):
                     if instance != "PIN" and not re.match(r"[\d*-]", instance):
-                        net.append((instance.replace("\\", ""), pin))
+                        instance = instance.replace("\\", "")
+                        instance = instance[len(prefix):] if prefix and instance.startswith(prefix) else instance
+                        net.append((instance, pin))
                 if len(head) > 1 or words[-1] == ";":
                     net = None
     return components, nets, die
@@ -279,13 +282,14 @@ def main():
     parser.add_argument("--title")
     parser.add_argument("--mark", type=Path, help="instances to draw in red on top, one name a line")
     parser.add_argument("--mark-label", help="legend line of the marked instances")
+    parser.add_argument("--prefix", default="", help="instance path of the design inside a wrapper, taken off every name")
     parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"), help="zoom window in um")
     args = parser.parse_args()
     if args.window and (args.window[0] >= args.window[2] or args.window[1] >= args.window[3]):
         parser.error("--window needs X0 < X1 and Y0 < Y1")
 
     sizes, outputs = read_lefs(args.lef)
-    components, nets, die = read_def(args.layout_def)
+    components, nets, die = read_def(args.layout_def, args.prefix)
     if not components or die is None:
         sys.exit(f"unit_picture: no placed cells or no die area in {args.layout_def}")
     missing = sorted({master for master, *_ in components.values() if master not in sizes})
