@@ -10,9 +10,11 @@ testbench and the RTL.
 
 Numbers are decimal unless written as ``0x``. Samples and weights are 16-bit
 two's complement, packed as 32-bit words with I in bits 15:0 and Q in bits
-31:16. ``N_ANT`` is the number of antenna columns (4 to 8, 8 in this
-release). Antenna ``a`` of a weight vector or of ``ant_data`` occupies bits
-``32a+31`` to ``32a``.
+31:16. ``N_ANT`` is the number of antenna columns (4 to 8). The block
+``bfw`` has eight. Its four-column derivative ``bfw_n4`` is the same design
+with ``N_ANT`` of 4 and the same ports, except that ``ant_data`` is 128 bits
+wide and carries antennas 0 to 3. Antenna ``a`` of a weight vector or of
+``ant_data`` occupies bits ``32a+31`` to ``32a``.
 
 Ports
 -----
@@ -214,7 +216,8 @@ symbol of an RE was sampled with bit ``a`` set, antenna ``a``'s 32 bits of
 ``ant_data`` (I and Q) are exactly 0 in that RE's ``ant_valid`` cycle.
 ``ant_valid``, ``ant_first``, the latency and the other antennas are the
 same as without the mute. For example, with ``ANT_MUTE`` at 0x81 antennas 0
-and 7 send zeros and antennas 1 to 6 their usual samples.
+and 7 send zeros and antennas 1 to 6 their usual samples. At four columns
+the same write mutes antenna 0 alone.
 
 Sections
 --------
@@ -270,8 +273,9 @@ section is the number of whole records in its payload. For example, three
 records at ``iqWidth`` 9 are 3 x 148 = 444 bits, which is 7 payload beats
 with 4 bits of padding, and the section is 8 beats long.
 
-Antennas at and above ``N_ANT`` are carried in every record and beam entry
-and are not used.
+Every record and beam entry carries eight antennas, whatever ``N_ANT`` is.
+Antennas at and above ``N_ANT`` are decoded with the rest and are not used,
+so at four columns antennas 4 to 7 of a record never reach ``ant_data``.
 
 Bundles and ranges
 ------------------
@@ -384,8 +388,8 @@ holds the read data in that cycle (0 for a write). An access takes about six
    * - 0x0000
      - ``ID``
      - read
-     - 0xBF70_0300 + ``N_ANT`` from release 2.1, 0xBF70_0200 + ``N_ANT``
-       from release 1.3, 0xBF70_0100 + ``N_ANT`` before
+     - 0xBF70_0300 + ``N_ANT`` from release 2.1 (0xBF70_0304 in ``bfw_n4``),
+       0xBF70_0200 + ``N_ANT`` from release 1.3, 0xBF70_0100 + ``N_ANT`` before
      - block identifier, version and ``N_ANT``
    * - 0x0001
      - ``LAYERS``
@@ -438,6 +442,7 @@ holds the read data in that cycle (0 for a write). An access takes about six
      - read, write
      - kept
      - beam ``b``, antenna ``a`` at 0x1000 + 8b + a, one complex weight
+       (antennas 4 to 7 read 0 at four columns)
 
 Unused bits read as 0. Other addresses read as 0 and ignore writes, and are
 acknowledged like any other.
@@ -446,8 +451,10 @@ A write to ``LAYERS`` outside 1 to 8, or to ``BAND`` with ``NUM_PRB`` outside
 1 to 273, ``BUNDLE_PRB`` outside 1 to 16 or more than 128 bundles
 (``ceil(NUM_PRB / BUNDLE_PRB)``), is refused: the register keeps its value
 and ``STATUS`` bit 0 is set. ``OUT_SHIFT`` and ``ANT_MUTE`` take any value,
-and the bits of ``ANT_MUTE`` at and above ``N_ANT`` read as 0. Software can
-tell from the version in ``ID`` whether ``ANT_MUTE`` is present.
+and the bits of ``ANT_MUTE`` at and above ``N_ANT`` read as 0. At four
+columns bits 3 to 0 mute antennas 3 to 0, and bits 7 to 4 are dropped by
+the write, read as 0 and mute nothing. Software can tell from the version in
+``ID`` whether ``ANT_MUTE`` is present.
 
 A counter that is written and counts in the same cycle reads 0 afterwards.
 
@@ -488,6 +495,15 @@ The beam table is kept in SRAM and is not cleared by any reset. A beam
 window write is a read-modify-write of one half of the beam's entry. A beam
 that a section reads while the host writes it gives the section either the
 whole old entry or the entry with the new weight. The order is free.
+
+Each half of the table holds four antennas in a macro of its own, and with
+``N_ANT`` of 4 only the half of antennas 0 to 3 is built. A window access to
+antennas 4 to 7 (address bit 2 set) is then completed without a macro
+access: a read returns 0, a write is acknowledged and changes nothing, and
+neither waits for the expander. So at four columns a beam section always
+takes zero weights for antennas 4 to 7, which are not used. With ``N_ANT``
+of 5 to 7 both halves are built, and antennas ``N_ANT`` to 7 keep what is
+written and read it back, although no column uses them.
 
 Resets
 ------
