@@ -1,6 +1,6 @@
 --- a/model/bfw_model.py
 +++ b/model/bfw_model.py
-@@ -23,12 +23,14 @@
+@@ -25,12 +25,14 @@
  BEAM_BASE = 0x1000
  BEAM_LAST = 0x17FF
  
@@ -16,7 +16,7 @@
  CONFIG = (LAYERS, BAND, OUT_SHIFT, ANT_MUTE)
  
  # Timing bounds in ns. Each event is placed in a window [low, high], and an outcome
-@@ -194,6 +196,7 @@
+@@ -197,6 +199,7 @@
  
      def count(self, address, maybe=False):
          self.record(address, "inc", maybe=maybe)
@@ -24,7 +24,7 @@
  
      # Core reset, which keeps the beam table and the banks
      def reset_core(self):
-@@ -232,8 +235,8 @@
+@@ -235,8 +238,8 @@
          elif address == ANT_MUTE:
              update("ant_mute", data & ((1 << self.n_ant) - 1))
          elif address == STATUS:
@@ -35,7 +35,7 @@
          elif address in COUNTERS:
              self.record(address, "set", 0, maybe=not certain)
          elif BEAM_BASE <= address <= BEAM_LAST:
-@@ -410,6 +413,7 @@
+@@ -420,6 +423,7 @@
          self.build_events()
          self.run_sections()
          self.process_until(math.inf)
@@ -43,7 +43,7 @@
          self.resolve_reads()
          return self
  
-@@ -893,6 +897,20 @@
+@@ -903,6 +907,20 @@
              self.block.now = (start, end + RESET_EXIT)
              self.block.count(RESET_COUNT)
  
@@ -64,7 +64,7 @@
      # Register reads
      def resolve_reads(self):
          for access in self.accesses:
-@@ -934,5 +952,5 @@
+@@ -946,5 +964,5 @@
          entries = self.block.log.get(address, [])
          values = replay(entries, surely_before) | replay(entries, maybe_before)
          if address == STATUS:
@@ -73,7 +73,7 @@
          return values
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -10,7 +10,7 @@
+@@ -11,7 +11,7 @@
  
  from bfw_model import (ACCESS_HI, ANT_MUTE, BAND, BEAM_BASE, BEAM_EXTRA, CORE_HI, DROP_COUNT, FH_NS,
                         ID, LATE_COUNT, LATENCY_BASE, LAYERS, MARGIN, MISSING_COUNT, OUT_SHIFT,
@@ -82,7 +82,7 @@
  from sections import (BEAM_ID, WEIGHTS, Header, Record, beam_section, mantissa_bits,
                        weight_beats, weight_section)
  
-@@ -66,6 +66,7 @@
+@@ -69,6 +69,7 @@
          self.iq_end = 0.0
          self.spacing = SPACING
          self.racing = []
@@ -90,7 +90,7 @@
          self.reset(10, "all", 300)
  
      # Planning view of the configuration
-@@ -100,6 +101,12 @@
+@@ -103,6 +104,12 @@
          self.accesses.append(Access("rd", int(math.ceil(time)), address, mask=mask))
          return time + self.spacing
  
@@ -103,7 +103,7 @@
      def register_idle(self, time):
          """Time by which every access so far is surely complete, for planning."""
          end = -math.inf
-@@ -224,6 +231,10 @@
+@@ -234,6 +241,10 @@
                                  margin=self.margin, racing=self.racing)
          simulation.run()
          self.simulation_sections = simulation.sections
@@ -114,7 +114,7 @@
          return simulation
  
      def text(self):
-@@ -352,7 +363,76 @@
+@@ -362,7 +373,76 @@
      # The source was idle after a sec_tlast at the reset, so the next header is not discarded
      case.note(t, "first section after a core reset that found the source idle")
      t = case.send(t, case.beam(15, 0, 0, 4, 0)) + MARGIN
@@ -192,7 +192,7 @@
      return case
  
  
-@@ -1070,10 +1150,65 @@
+@@ -1105,10 +1185,65 @@
      for address in (LATE_COUNT, MISSING_COUNT, DROP_COUNT, RESET_COUNT, STATUS):
          t = case.read(t, address)
      if which == "fh":
@@ -259,7 +259,7 @@
  def reset_mute(case, t, symbol):
      """ANT_MUTE kept by rst_reg_n alone, then cleared by rst_core_n alone in mid-symbol."""
      symbols = [(symbol + step) % 14 for step in range(1, 4)]
-@@ -1102,7 +1237,7 @@
+@@ -1137,7 +1272,7 @@
      t = case.send(t, *case.full_cover(symbols[2], iq_width=8)) + MARGIN
      case.symbol(t, symbols[2], case.symbol_samples(amplitude=8000))
      t = case.iq_end + MARGIN
@@ -282,7 +282,7 @@
  from sections import (BEAM_ID, WEIGHTS, Header, Record, beam_section, decode, mantissa_bits,
                        pack_records, unpack_records, weight_section)
  
-@@ -187,8 +188,8 @@
+@@ -219,8 +220,8 @@
          self.assertEqual(self.value(narrow, ANT_MUTE), 0x0F)
  
      def test_id(self):
@@ -293,7 +293,7 @@
  
      def test_word(self):
          word = antenna_word(self.samples[:8], self.vectors, 14)
-@@ -231,5 +232,108 @@
+@@ -263,5 +264,108 @@
              self.assertEqual(self.accesses[-1].expected, mute)
  
  
