@@ -35,7 +35,9 @@ include scripts/power.mk
 include scripts/paths.mk
 include scripts/status.mk
 include scripts/status_cases.mk
+include scripts/n4_function.mk
 include scripts/formal.mk
+include scripts/n4.mk
 
 .PHONY: help platform synth
 
@@ -64,10 +66,18 @@ floorplan: synth
 model: ## reference model's unit tests
 	python3 -m unittest discover -s model
 
-cases: ## regenerate the bench cases and fail if the committed ones differ
+# The four-column cases in tests/cases/n4 come from the patched model and have a target of their own.
+cases: ## regenerate the eight-column bench cases and fail if a committed one differs
 	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
 	python3 model/gen_cases.py --out $(BUILD)/cases
-	diff -r -q tests/cases $(BUILD)/cases
+	@names=$$(cd $(BUILD)/cases && ls *.case; cd $(CURDIR)/tests/cases && ls *.case); \
+	test -n "$$names" || { echo "cases: no cases"; exit 1; }; \
+	status=0; \
+	for name in $$(echo "$$names" | sort -u); do \
+	    cmp -s tests/cases/$$name $(BUILD)/cases/$$name || { echo "cases: $$name differs or is missing"; status=1; }; \
+	done; \
+	test $$status -eq 0 && echo "cases: $$(echo "$$names" | sort -u | wc -l) cases as committed"; \
+	exit $$status
 
 bench: ## every bench run in both simulators
 	BENCH_BUILD=$(abspath $(BUILD))/bench BENCH_SIM="$(SIM)" tb/run_bench.sh
