@@ -106,7 +106,18 @@ proc ports_matching {patterns} {
             }
         }
     }
-    return $names
+    return [lsort -command compare_ports $names]
+}
+
+# Bus bits in index order, so that each antenna's bits stand together
+proc compare_ports {a b} {
+    regexp {^([^\[]*)(?:\[(\d+)\])?$} $a -> base_a index_a
+    regexp {^([^\[]*)(?:\[(\d+)\])?$} $b -> base_b index_b
+    set order [string compare $base_a $base_b]
+    if {$order != 0} {
+        return $order
+    }
+    return [expr {($index_a eq "" ? -1 : $index_a) - ($index_b eq "" ? -1 : $index_b)}]
 }
 
 proc pin_box {side layer position} {
