@@ -660,3 +660,160 @@ states of the signals that it names.
      - low
      - The table says that a section cut short by ``rst_fh_n`` sets bit 4.
      - The bench case in ``reset_fh`` (bit 4 set, others kept).
+
+
+Four-column derivative request
+------------------------------
+
+The request for ``bfw_n4`` was reviewed once before it was filed. Its four
+findings are fixed in the request and stand here with the test or run that
+covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - At four columns the beam table builds half 0 alone, so a ``BEAM``
+       access to antennas 4 to 7 ends at once (reads 0, writes ignored),
+       while the model stored and replayed every address. The four-column
+       registers and reset cases would have expected the written word.
+     - high
+     - The interface specification states what a ``BEAM`` access at an
+       antenna at or above ``N_ANT`` does, and the model masks it the same
+       way before any four-column case is generated.
+     - The model's unit test of the mask, and the four-column
+       ``registers`` and reset runs on the RTL and netlists.
+   * - H2
+     - ``make cases`` compared the whole ``tests/cases`` tree with the
+       unpatched model's output, so a committed four-column folder would
+       fail CI on its first landing.
+     - medium
+     - ``make cases`` holds only the twelve eight-column files to the
+       unpatched model, and ``make n4_cases`` holds the four-column folder
+       to the patched model at ``N_ANT`` = 4.
+     - CI, with each check seen failing on a changed case.
+   * - H3
+     - CI was about 27 minutes, and the derivative's bench, mutant and
+       coverage runs take as long as the block's, so overlapping only the
+       layouts would bring it near 40 minutes.
+     - medium
+     - Each product's whole chain runs side by side in its own build
+       folder, the block's at 8 threads and the derivative's at 6.
+     - The recorded CI rehearsal.
+   * - H4
+     - Sign-off's size check allows 1.5 times the locked ``cells`` setting
+       of 88,000, so a derivative that kept half 1 or all eight columns
+       would pass it.
+     - medium
+     - The floorplan check holds the derivative to exactly nine macros,
+       and the first synthesis record gives each unit's cells against the
+       eight-column build.
+     - The floorplan check on the derivative's placed layout, seen
+       failing on a DEF with a macro more, and the first synthesis record.
+
+
+Four-column derivative plan
+---------------------------
+
+The plan's section on the derivative was reviewed once by a reviewer who had
+no part in it and read only the implementation specification and the plan.
+The first placement then set the outline (214.272 x 142.56 um), so the plan's
+figures are those of the fixed outline, and the findings below were worked
+on the estimate of 222.912 x 149.04 um that the review saw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - 222.912 um is 72 periods and 27 tracks of M7, so the east edge cut
+       the chip's 73rd reserved bundle (11 of 16 tracks inside). The plan
+       said 72 periods and 36 tracks.
+     - medium
+     - The width rule also asks that the die end outside tracks 16 to 31
+       of a period. The fixed width, 214.272 um, is 69 periods and 36
+       tracks, so every bundle lies whole inside the die.
+     - The GDS check of reserved tracks and the track-use report on the
+       derivative's layout.
+   * - Q2
+     - The SRAM clock lead was carried over from the block without an
+       estimate. The branch's extra 150 um would cost about 120 ps at the
+       plan's wire figure, and delay buffers can only lower the lead.
+     - medium
+     - The lead is read on the derivative's own tree before routing. The
+       branch leaves the port beside the root, and the tree gave 103.8 to
+       106.2 ps at SS and 56.5 to 58.9 ps at FF with no delay buffer,
+       inside the window.
+     - ``make n4_sram_clocks`` on the routed layout.
+   * - Q3
+     - The W1 to W2 route is about 212 um and W2 to W3 about 138 um,
+       longer than the block's 200 and 100 um budgets.
+     - low
+     - The plan budgets 215 and 140 um (278 and 436 ps of slack at SS).
+     - Sign-off's ``slack`` check.
+   * - Q4
+     - The read-path slack left out the 10 ps derate of the unshared clock
+       branches.
+     - low
+     - 350 ps.
+     - Sign-off's ``slack`` check.
+   * - Q5
+     - The IR estimate covered VDD alone. VSS has 12 bumps to VDD's 15,
+       about 7.9 mW a bump.
+     - low
+     - Each rail is estimated on its own, VSS near 1.3%.
+     - Sign-off's ``ir`` check.
+   * - Q6
+     - About 520 flops a core chain counted every register as
+       ``clk_core``.
+     - low
+     - The chains hold 412 or 413 flops on ``clk_core``, 1,091 on
+       ``clk_fh`` and 95 on ``clk_reg``.
+     - The floorplan check and the scan shift simulation.
+   * - Q7
+     - The ``clk_core`` pin's track 1 is not the block track nearest the
+       middle.
+     - low
+     - The reason is corrected: track 1 has the VSS strap between it and
+       the reserved bundle.
+     - The floorplan check of pin sides.
+   * - Q8
+     - The clock paragraph put the ``iq_*`` port registers 25 um from
+       their pins, against the block's 10 um.
+     - low
+     - The paragraph no longer places them; placement puts them beside
+       their pins, and sign-off times the port budgets.
+     - Sign-off's ``slack`` check of the port budgets.
+   * - Q9
+     - 384 W1 wires over the read-pin span alone would use about 91% of
+       its M6 tracks.
+     - low
+     - The W1 buses use M6 over the whole row and the band's top; the plan
+       counts the full row (about 40%).
+     - The global route's overflow on the derivative.
+   * - Q10
+     - The plan tied the outline to the derivative's closure, while the
+       specification fixes it at RTL freeze.
+     - low
+     - The outline is fixed from the first placement in this pass, and the
+       plan gives it. It joins the derivative's locked limits through the
+       lock.
+     - The floorplan check of the die.
+   * - Q11
+     - Some estimates disagreed (35,000 synthesized against 44,000 placed,
+       a spare group of 11 cells).
+     - low
+     - The plan gives the first synthesis and placement figures, and
+       groups of 10 cells with a domain flip-flop in some.
+     - The first synthesis record.

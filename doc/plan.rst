@@ -2117,6 +2117,8 @@ eight-column block, which stays as released. At four columns the RTL builds
 beam-table half 0 and weight-bank half 0 alone, so the derivative has nine
 macros (BT0 and the eight half-0 bank macros), a 128-bit antenna stream and
 an outline of its own. This section plans it through its first full pass.
+Its review findings (Bowerbird-BFW design review, Four-column derivative
+plan, Q1 to Q11) are folded in.
 
 Names and sizes
 ~~~~~~~~~~~~~~~
@@ -2145,33 +2147,51 @@ Names and sizes
      - 128 bits
    * - synthesized cells
      - 51,885 (11,370 registers)
-     - about 35,000 (about 7,400 registers), planned
-   * - placed cells
-     - 59,000
-     - about 44,000, planned
-   * - standard-cell area, taps and spares
-     - 9,552 um2
-     - about 7,100 um2, planned
+     - 29,291 (6,966 registers), first synthesis
+   * - cell area at synthesis
+     - 7,580 um2
+     - 4,362 um2
+   * - placed cells, spares and taps included
+     - 64,000
+     - 37,686, first placement
+   * - cell area at first placement, taps and spares included
+     - 9,552 um2 (final)
+     - 5,589 um2
 
 Clocks, modes, port prefixes, scan ports and bench figures are the
-eight-column block's. Each column costs about 4,100 placed cells, and the
-half-1 write registers and W1 rows go with the columns. The first synthesis
-replaces these estimates, and its record gives the cells of each unit against
-the eight-column build, so that a derivative that kept the eight-column logic
-shows there (Bowerbird-BFW design review, H4).
+eight-column block's. The first synthesis record (``runs/``) gives each
+unit's cells against the eight-column build, so that a derivative that kept
+the eight-column logic shows there (Bowerbird-BFW design review, H4). Each
+MAC column costs about 4,100 cells, half 1 of the banks about 2,900, and the
+decompressor shrinks from 7,134 to 4,498 cells with its antenna count.
 
 Die
 ~~~
 
 The rule is the block's (Die size above), with ``M`` = 9 x 16.72 x 84.00 =
-12,640.3 um2. At ``C`` = 7,100 um2 the core is (12,640.3 + 7,100) / 0.60 =
-32,900 um2, the unsnapped width sqrt(1.5 x 32,900) = 222.2 um, so ``W`` =
-129 x 1.728 = 222.912 um and ``H`` = 69 x 2.16 = 149.04 um, at 59.4%
-utilization. ``C`` is taken from the first placement (cells, taps and
-spares), the outline is then fixed by the same rule, and it joins the
-derivative's locked limits with its closure.
+12,640.3 um2, and one more condition: the die must end outside tracks 16 to
+31 of an M7 period, so that no reserved bundle of the chip is cut at the
+east edge (Q1). The first placement gave ``C`` = 5,589 um2 (cells, taps and
+spares), so the core is (12,640.3 + 5,589) / 0.60 = 30,382 um2 and the
+unsnapped width sqrt(1.5 x 30,382) = 213.5 um.
 
-A height of 149 um holds one row of 84 um macros and not two, so the
+.. list-table:: The derivative's outline, fixed at its first placement
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - die width ``W``
+     - 214.272 um (124 x 1.728), 69 M7 periods and 36 tracks
+   * - die height ``H``
+     - 142.56 um (66 x 2.16), the multiple of 2.16 um nearest ``W`` / 1.5
+   * - die area
+     - 30,546.6 um2
+   * - utilization at first placement
+     - 18,229 / 30,546.6 = 59.7%
+   * - aspect
+     - 1.503
+
+A height of 142.56 um holds one row of 84 um macros and not two, so the
 eight-column arrangement of two rows around a central channel cannot be
 reused.
 
@@ -2182,17 +2202,16 @@ The nine macros stand in one row flush with the north edge, in the
 eight-column north row's order and orientations: BT0 at the west end facing
 west (R0), then the four pairs, slot 0 mirrored (MY) and slot 1 in R0, each
 pair's two slots facing a 12 um pair channel and neighbouring pairs back to
-back at 0.072 um. The row is 9 x 16.72 + 4 x 12.0 + 4 x 0.072 = 198.77 um
-wide (198.8 um once each origin is on the site grid). It stands flush with
-the east edge, which leaves a west strip of 222.912 - 198.8 = 24.1 um beside
-it, and the whole width below it as the logic band, y = 0 to 65.04 um.
+back at 0.072 um. The row is 198.81 um wide on the site grid. It ends 0.02 um
+short of the east edge, which leaves a west strip of 15.444 um beside it and
+the whole width below it as the logic band, y = 0 to 58.56 um.
 
 North-row orientation puts each bank's read pins at the south end of its pin
-edge (y = 65.0 to 101.6 um), facing the band, and its address, enables and
-clock at the north end. The row's y origin, 149.04 - 84.00 = 65.04 um, is
-1,355 x 0.048 um, so the M4 pins are on track with no shift.
+edge (y = 58.6 to 95.2 um), facing the band, and its address, enables and
+clock at the north end. The row's y origin, 142.56 - 84.00 = 58.56 um, is
+1,220 x 0.048 um, so the M4 pins are on track with no shift.
 
-.. list-table:: Regions at ``W`` = 222.912 um (um, origin at the south-west corner)
+.. list-table:: Regions (um, origin at the south-west corner)
    :header-rows: 1
 
    * - region
@@ -2200,68 +2219,70 @@ clock at the north end. The row's y origin, 149.04 - 84.00 = 65.04 um, is
      - y
      - contents
    * - west strip
-     - 0 to 24.1
-     - 0 to 149.04
-     - ingress FIFO and decompressor beside BT0's pins, ``sec_*`` side
+     - 0 to 15.444
+     - 58.56 to 142.56
+     - ingress FIFO beside BT0's pins, ``sec_*`` side
    * - macro row
-     - 24.1 to 222.912
-     - 65.04 to 149.04
+     - 15.444 to 214.252
+     - 58.56 to 142.56
      - BT0 and the eight half-0 bank macros
    * - pair channels g0 to g3
-     - 12 um each, mouths at x = 57.6, 103.1, 148.6 and 194.1 (west edges)
-     - 65.04 to 149.04
+     - 48.958, 94.480, 140.002 and 185.524 to 12 um east of each
+     - 58.56 to 142.56
      - slot select, W1, address and write registers, hold buffers
-   * - band, west part
-     - 24.1 to 90
-     - 0 to 65.04
-     - expander, register block, apply control, ``iq_*`` side
-   * - band, middle
-     - 90 to 150
-     - 0 to 65.04
-     - layer-sample delay line, write bus and bank addresses running east
+   * - band
+     - 0 to 214.272
+     - 0 to 58.56
+     - expander, decompressor, register block and apply control in the
+       west, the layer-sample delay line and the buses in the middle, MAC
+       columns in the east
+   * - bus turn
+     - 15.444 to 170.3
+     - 54.56 to 58.56
+     - write bus and W1 buses turning under the row, held to 50% of cells
    * - W2 fence
-     - 176 to 222.9
-     - 48 to 65.04
+     - 170.3 to 214.3
+     - 42.56 to 57.56
      - W2 group select under the east end of the row
-   * - MAC columns
-     - 150 to 222.9
-     - 0 to 48, column ``a`` in the ``a``-th band of 12 um from the north
-     - W3, multipliers, adders, output registers on the east edge
+   * - column fences
+     - 206.3 to 214.272
+     - each column's ``ant_data`` pins, y = 2 to 40
+     - output registers of each MAC column
 
 The data flow sets this. The expander reads BT0 through the west strip and
-sends its write bus (128 bits of data and about 16 of address and control)
-east along the band's top to the four pair-channel mouths, where it turns
-north to the write registers, as in the eight-column north row. Each read
-lands in W1 in its pair channel. The W1 outputs of the four groups, 512
-wires, run east on M6 over the row's south end to W2, and W2 sends each
-column its 32 bits of the 128-bit weight vector south into the column bands.
-The layer sample leaves the apply control in the band's west part and
-follows the weight through its delay line along the band's middle to the W3
-registers. The columns drive ``ant_*`` on the east edge, so the output
-registers stand along it.
+the band's west end, and sends its write bus (128 bits of data and about 16
+of address and control) east along the band's top to the four pair-channel
+mouths, where it turns north to the write registers, as in the eight-column
+north row. Each read lands in W1 in its pair channel. The W1 outputs of the
+four groups, 512 wires, run east on M6 over the row and the band's top to W2,
+and W2 sends each column its 32 bits of the 128-bit weight vector south into
+the column fences' rows. The layer sample leaves the apply control in the
+band's west part and follows the weight through its delay line along the
+band to the W3 registers. The columns drive ``ant_*`` on the east edge, so
+their output registers stand along it in fences level with their pins.
 
-The MAC columns take about 1,900 um2 of cells in 72.9 x 48 = 3,499 um2,
-near 55% with W3 and the output registers. The west units keep their
-eight-column size, about 2,850 um2, over the west strip and the band's west
-part (24.1 x 149.04 + 65.9 x 65.04 = 7,878 um2), near 36%, because the
-expander, the register block and their buses to BT0 need the room.
+The placer sets the units' areas within the band, and the first placement
+shows the west units under BT0 and the first pair, and the four columns in
+the band's east half (the unit picture in the run record).
 
 Weight broadcast and read path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The read path is the eight-column north row's: ``rd_out`` to W1 within the
-pair channel, 239.8 + 2.1 + 52.5 + 33.0 ps plus uncertainty, with 360 ps
-left of 709 ps at SS. The farthest W1 is group g0's, at x = 64 um with read
-pins from y = 65 to 101.6 um. W2 stands at x = 176 to 222.9 um and y = 48
-to 65 um, so the longest W1 to W2 route is about 158 um in x and 53 um in y,
-under the 200 um that the eight-column budget allows (Weight broadcast
-above, 289 ps of slack). From W2 the farthest W3 is column 3's, at the west
-end of band y = 0 to 12 um, about 26 + 60 = 86 um away, under that budget's
-100 um. The bank addresses run from the apply control (x = 60, y = 30 um)
-to group g3's address registers at the north end of its channel (x = 200,
-y = 146 um), 140 + 116 = 256 um, under the eight-column 282 um. Every hop
-therefore fits one cycle at SS with more than 250 ps to spare, with the
-pipeline and latency unchanged.
+pair channel, 239.8 + 2.1 + 52.5 + 33.0 ps with 21.3 ps of uncertainty and
+10 ps of derate on the unshared clock branches, which leaves 350 ps of 709 ps
+at SS (Q4). The farthest W1 is group g0's, at x = 55 um with read pins from
+y = 58.6 to 95.2 um. W2 stands at x = 170 to 214 um and y = 43 to 58 um, so
+the longest W1 to W2 route is about 159 um in x and 52 um in y. We budget
+215 um, which leaves 278 ps of slack at SS (Q3). From W2 the farthest W3 is
+a column's at the band's west end of the columns, about 140 um away, with
+436 ps left. The W1 buses have M6 over the whole row and the band's top,
+about 970 tracks for 384 wires (40%) past the third pair (Q9). The bank
+addresses run from the apply control (x = 40, y = 30 um) to group g3's
+address registers at the north end of its channel (x = 191, y = 139 um),
+151 + 109 = 260 um, under the eight-column 282 um. Every hop therefore fits
+one cycle at SS with more than 250 ps to spare, with the pipeline and latency
+unchanged.
 
 Pins
 ~~~~
@@ -2278,70 +2299,74 @@ Pins
      - ``sec_*``
      - 67
      - M4
-     - y = 70 to 140 um, beside BT0 and the ingress
+     - y = 70 to 138 um, beside BT0 and the ingress
    * - west
      - ``iq_*``
      - 39
      - M4
-     - y = 20 to 60 um, beside the apply control
+     - y = 16 to 56 um, beside the apply control
    * - east
      - ``ant_data``, ``ant_first``, ``ant_valid``
      - 130
      - M4
-     - antenna ``a`` in the ``a``-th 12 um band from y = 48 um down,
-       ``ant_first`` and ``ant_valid`` at y = 24 um
+     - y = 2 to 40 um, antenna ``a`` in the ``a``-th quarter from the
+       south, ``ant_first`` and ``ant_valid`` at the top
    * - south
      - ``reg_*``, ``clk_fh``, ``clk_reg``, the three resets, ``scan_en``,
        the scan ports of all 16 chains
      - 121
      - M3
-     - x = 2 to 70 um
+     - x = 2 to 72 um, off the M5 strap pairs
    * - south
      - ``clk_core``
      - 1
      - M7
-     - x = 110.672 um, track 1 of period 36, the block track nearest the
-       middle
+     - x = 104.528 um, track 1 of period 34
 
-The edges hold these easily. On M4 at 0.048 um the west edge has 3,105
-tracks for 106 pins, and the east edge's band below the row 1,355 tracks
-for 130. On M3 at 0.036 um, 68 um of the south edge give 1,889 tracks for
-121 pins. Pins are placed by script from these sides, in port order, on
-tracks, and every pin side is held by the floorplan check.
+A script places the pins from these sides, in port order, on the layer's
+tracks. The M5 strap pairs take M3 down to the rails at the south edge, so a
+south pin moves to the next free track beside a pair (the first layout's
+router met nine M3 shorts with VSS where pins stood under them). The edges
+hold these easily: on M4 at 0.048 um the west edge has 2,970 tracks for 106
+pins and the east edge's 38 um 792 for 130, and on M3 at 0.036 um the south
+pins take one track in 16. The ``clk_core`` pin stands on track 1, whose
+period's VSS strap on track 7 lies between it and the reserved bundle, near
+the middle of the south edge (Q7). The floorplan check holds every pin side.
 
 Keep-outs, M7 and grid
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The pair channels get the 50% partial blockage of the block. The band's top
-4 um under the row, where the write bus and the W1 buses turn, is held to
-50% as well. On M7 the block keeps off tracks 15 to 32 of every 3.072 um
-period from the west edge, which are 222.912 / 3.072 = 72 periods and 36
-tracks. The grid keeps the block's straps and pitches (M5 0.216 um and M6
+The pair channels get the 50% partial blockage of the block during global
+placement, and the bus turn under the row is held to 50% of cells. On M7 the
+block keeps off tracks 15 to 32 of every 3.072 um period from the west edge,
+69 whole periods and 36 tracks, so every reserved bundle lies whole in the
+die. The grid keeps the block's straps and pitches (M5 0.216 um and M6
 0.544 um every 2.7 um, M7 0.544 um on tracks 38 and 7 of every period) and
-its macro grid over each macro's M4 stripes.
+its macro grid over each macro's M4 stripes. The block's cut of M5 straps in
+the central channel, where its W1 buses cross between the rows, has no
+counterpart here, so every M5 strap stays whole.
 
 Bumps keep the block's 49.152 um grid and offsets, which fall on the straps
-for any die width. Within 222.912 x 149.04 um that gives VDD at x = 14.736 +
+for any die width. Within 214.272 x 142.56 um that gives VDD at x = 14.736 +
 49.152i (i = 0 to 4) and y = 12.288 + 49.152j (j = 0 to 2), 15 bumps, and
 VSS at x = 37.328 + 49.152i (i = 0 to 3) and y = 36.864 + 49.152j (j = 0 to
-2), 12 bumps. The derivative draws about 95 mW (nine macros at 2.5 mW and
-four columns in place of eight), against 155 mW on 24 VDD bumps in the
-eight-column block, whose worst rail dropped 1.04%. Current per bump is
-about 6.3 mW against 6.5 mW there, and the farthest point lies no farther
-from a bump, so the drop is planned near 1.1%, well inside 3%.
+2), 12 bumps, less the landing points that fall off the north edge. The
+derivative draws about 95 mW (nine macros at 2.5 mW and four columns in
+place of eight). Against the block's 155 mW on 24 bumps a rail, whose worst
+rail dropped 1.04%, that is about 6.3 mW a VDD bump and 7.9 mW a VSS bump,
+so we plan about 1.1% on VDD and 1.3% on VSS, well inside 3% (Q5).
 
 Clocks
 ~~~~~~
 
-``clk_core`` enters on M7 at x = 110.672 um on the south edge. With no macro
-over the pin, the root buffer stands just north of it at the band's middle
-(111.5, 56 um). The root's loads are split into four quadrants by x and by
-the row's south edge. The two row quadrants get trunk buffers at the band's
-top under the row (y = 60 um), which feed the pair channels and the west
-strip's upper half, and the two band quadrants get theirs at y = 30 um.
-The port registers of ``iq_*`` (x = 25 um) and ``ant_*`` (x = 220 um) are then
-86 and 109 um from the root, closer than in the eight-column block, and one
-balanced tree reaches both within the 35 ps port skew. ``clk_fh`` and
+``clk_core`` enters on M7 at x = 104.528 um on the south edge. With no macro
+over the pin, the root buffer stands in the band at (107.1, 50 um). The
+root's loads are split into four quadrants by x and by the row's south edge.
+The two row quadrants get trunk buffers at the band's top under the row
+(y = 55 um), which feed the pair channels and the west strip, and the two
+band quadrants get theirs at y = 25 um. The port registers of ``iq_*`` and
+``ant_*`` stand beside their pins, about 110 um either side of the root, and
+one balanced tree reaches both within the 35 ps port skew. ``clk_fh`` and
 ``clk_reg`` enter on the south edge at the west end and feed their small
 trees in the west strip and the band's west part.
 
@@ -2352,21 +2377,23 @@ from the same paths as in the block (SRAM clock window above). The read
 path to W1 and the write path from the pair-channel registers are the
 eight-column north row's, with the same wires, so the bounds stand: every
 macro leads the mean register arrival by 70 to 155 ps at SS and 40 to 150 ps
-at FF. The branch's extra length is the run from the pin up to the row,
-about 150 um, which the branch buffers absorb, and delay buffers set the
-lead where the branch comes early.
+at FF. The branch is longer than the block's, from the south edge to the
+north end of the row, but so is the register tree's path to the pair
+channels, and the lead is read on the derivative's own tree before routing
+(Q2). The first tree gave 103.8 to 106.2 ps at SS and 56.5 to 58.9 ps at FF
+with no delay buffer.
 
 Scan and spares
 ~~~~~~~~~~~~~~~
 
-Sixteen chains as in the block: 14 on ``clk_core``, balanced within 10%
-(about 520 flops each), one on ``clk_fh`` and one on ``clk_reg``, stitched
-by location after global placement, with the scan ports on the south edge.
-Spare groups follow release 2.0's rule, so every register lies within 20 um
-of a group. The groups stand on a 16 um grid over the west strip and the
-band, and three stand up each pair channel, about 75 groups of 11 cells,
-with clock-domain flip-flops in the west groups where ``clk_fh`` and
-``clk_reg`` registers stand.
+Sixteen chains as in the block: 14 on ``clk_core``, of 412 or 413 flops,
+1,091 on ``clk_fh`` and 95 on ``clk_reg`` (Q6), stitched by location after
+global placement, with the scan ports on the south edge. Spare groups follow
+release 2.0's rule, so every register lies within 20 um of a group. The
+groups stand on a 16 um grid over the west strip and the band, and three
+stand up each pair channel: 69 groups of 10 cells (a tie cell and nine
+spares), 8 of them with a ``clk_fh`` or ``clk_reg`` flip-flop more, 698 cells
+and 86.4 um2 in all.
 
 Expected figures
 ~~~~~~~~~~~~~~~~
@@ -2379,19 +2406,17 @@ Expected figures
      - expected
    * - setup at SS
      - met, positive slack
-     - +10 ps or more, from the eight-column paths, which do not lengthen
+     - +10 ps or more, from the eight-column paths, whose hops keep more
+       than 250 ps
    * - hold at FF
      - met
      - met after routed repair
-   * - placed cells
-     - (88,000 setting)
-     - about 44,000
    * - utilization at first placement
      - 60%
-     - 59 to 60%
+     - 59.7%
    * - IR drop per rail
      - 3%
-     - about 1.1%
+     - about 1.1% (VDD) and 1.3% (VSS)
    * - SLVT share
      - 25% or less
      - about 7%
