@@ -3,6 +3,14 @@
 
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
 
+# The block's settings name no macro arrangement, which is two rows of 18
+# macros. A derivative's settings give its own.
+foreach {name value} {macro_rows 2 beam_tables_expected 2 banks_expected 16} {
+    if {![info exists $name]} {
+        set $name $value
+    }
+}
+
 foreach lef [concat $tech_lef $cell_lefs $macro_lefs] {
     read_lef $lef
 }
@@ -73,6 +81,12 @@ check [expr {![catch {check_placement}]}] "placement is legal"
 #
 # North row: R0 and MY, flush with the top edge. South row: MX and R180, flush
 # with the bottom edge within one M4 pitch. Every signal pin on an M4 track.
+# With one row every macro belongs to the north row.
+proc in_north_row {inst} {
+    global macro_rows height
+    expr {$macro_rows == 1 || [um [[$inst getBBox] yMax]] > $height / 2}
+}
+
 lassign [list 0.012 0.048] m4_offset m4_pitch
 foreach grid [$block getTrackGrids] {
     if {[[$grid getTechLayer] getName] eq "M4"} {
@@ -81,12 +95,38 @@ foreach grid [$block getTrackGrids] {
         set m4_pitch [um [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
     }
 }
-check [expr {[llength $macros] == 18}] "[llength $macros] macros"
+# A derivative that kept the eight-column logic has more macros or a half
+# beyond its rows, and fails here.
+set beam_tables 0
+set banks 0
+set extra_halves {}
+foreach inst $macros {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp $beam_table_name $name -> half]} {
+        incr beam_tables
+    } elseif {[regexp $bank_name $name -> half group slot]} {
+        incr banks
+    } else {
+        continue
+    }
+    if {$half >= $macro_rows} {
+        lappend extra_halves $name
+    }
+}
+set macros_ok [expr {[llength $macros] == $beam_tables_expected + $banks_expected
+    && $beam_tables == $beam_tables_expected && $banks == $banks_expected && [llength $extra_halves] == 0}]
+if {!$macros_ok} {
+    puts "macros: $beam_tables beam tables and $banks banks, expected $beam_tables_expected and $banks_expected"
+}
+if {[llength $extra_halves] > 0} {
+    puts "macros: in a half that the $macro_rows-row floorplan does not build: [join [lrange $extra_halves 0 2] {, }]"
+}
+check $macros_ok "[llength $macros] macros"
 foreach inst $macros {
     set name [string map {\\ {}} [$inst getName]]
     set box [$inst getBBox]
     set orient [$inst getOrient]
-    if {[um [$box yMax]] > $height / 2} {
+    if {[in_north_row $inst]} {
         set row_ok [expr {$orient in {R0 MY} && [$box yMax] == [$die yMax]}]
     } else {
         set row_ok [expr {$orient in {MX R180} && [um [$box yMin]] < $m4_pitch}]
@@ -265,7 +305,7 @@ check [expr {$routing_layers eq {M1 M2 M3 M4 M5 M6 M7}}] "routing layers are $ro
 set south_row_start $width
 foreach inst $macros {
     set box [$inst getBBox]
-    if {[um [$box yMin]] < $height / 2} {
+    if {![in_north_row $inst]} {
         set south_row_start [expr {min($south_row_start, [um [$box xMin]])}]
     }
 }
@@ -273,12 +313,29 @@ set channel_bottom 0.0
 set channel_top $height
 foreach inst $macros {
     set box [$inst getBBox]
-    if {[um [$box yMin]] < $height / 2} {
+    if {![in_north_row $inst]} {
         set channel_bottom [expr {max($channel_bottom, [um [$box yMax]])}]
     } else {
         set channel_top [expr {min($channel_top, [um [$box yMin]])}]
     }
 }
+# A derivative gives its pin sides in pin_sides: each group of ports on its
+# edge and layer, within its range along the edge (um), the first match
+# taking a port.
+proc on_pin_side {name x y layer west east north south} {
+    foreach {side side_layer patterns range} $::pin_sides {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lassign $range low high
+                set along [expr {$side in {west east} ? $y : $x}]
+                set edge [dict get [list west $west east $east north $north south $south] $side]
+                return [expr {$edge && $layer eq $side_layer && $along >= $low && $along <= $high}]
+            }
+        }
+    }
+    return 0
+}
+
 set misplaced {}
 set power_pins_ok 1
 foreach bterm [$block getBTerms] {
@@ -290,6 +347,13 @@ foreach bterm [$block getBTerms] {
     set west [expr {[$box xMin] == 0}]
     set east [expr {[$box xMax] == [$die xMax]}]
     set south [expr {[$box yMin] == 0}]
+    set north [expr {[$box yMax] == [$die yMax]}]
+    if {[info exists pin_sides] && $name ni {VDD VSS clk_core}} {
+        if {![on_pin_side $name $x $y $layer $west $east $north $south]} {
+            lappend misplaced $name
+        }
+        continue
+    }
     switch -glob $name {
         VDD - VSS {
             foreach pin [$bterm getBPins] {

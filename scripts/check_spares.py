@@ -110,19 +110,22 @@ def tcl_words(text, script):
 
 
 class Settings:
-    def __init__(self, path):
-        if not path.is_file():
-            raise InputError(f"no settings file {path}")
-        self.path = path
+    """Plain settings of one or more files, each later file overriding the earlier ones."""
+
+    def __init__(self, paths):
+        self.path = " + ".join(str(path) for path in paths)
         self.values = {}
-        try:
-            commands = tcl_words(path.read_text(), script=True)
-        except InputError as error:
-            raise InputError(f"{path}: cannot parse: {error}")
-        for words in commands:
-            if words[0][0] == "set" and len(words) == 3:
-                name, (value, literal) = words[1][0], words[2]
-                self.values[name] = value if literal else None
+        for path in paths:
+            if not path.is_file():
+                raise InputError(f"no settings file {path}")
+            try:
+                commands = tcl_words(path.read_text(), script=True)
+            except InputError as error:
+                raise InputError(f"{path}: cannot parse: {error}")
+            for words in commands:
+                if words[0][0] == "set" and len(words) == 3:
+                    name, (value, literal) = words[1][0], words[2]
+                    self.values[name] = value if literal else None
 
     def optional_number(self, name):
         return self.number(name) if name in self.values else None
@@ -193,6 +196,7 @@ class Plan:
         self.row_end_length = settings.number("row_end_length")
         self.strap_clearance = settings.optional_number("spare_strap_clearance")
         self.reach = settings.optional_number("spare_reach")
+        self.macro_rows = settings.integer("macro_rows") if "macro_rows" in settings.values else 2
 
         # spares.tcl gives a domain flip-flop the master that follows the first "dff" in spare_cells.
         kinds = [kind for kind, _, _ in self.cells]
@@ -497,6 +501,8 @@ def group_centres(plan, layout, masters):
     die_x, die_y = layout.um(layout.die[2]), layout.um(layout.die[3])
     if plan.macro_master not in masters:
         raise InputError(f"no LEF macro {plan.macro_master}")
+    if plan.macro_rows == 1:
+        return one_row_centres(plan, layout, masters), []
 
     # Regions
     channel_bottom, channel_top = 0.0, die_y
@@ -555,10 +561,45 @@ def group_centres(plan, layout, masters):
                     x = strap - plan.strap_clearance if x < strap else strap + plan.strap_clearance
             centres.append(("channel", x, y))
 
-    # Bank-pair channels
-    #
+    return centres + pair_centres(plan, pair_boxes), straps
+
+
+def one_row_centres(plan, layout, masters):
+    """A derivative's one macro row on the north edge: grids over the west strip beside the row and the
+    band below it, and the bank-pair channels."""
+    die_x, die_y = layout.um(layout.die[2]), layout.um(layout.die[3])
+    west_width, row_bottom = die_x, die_y
+    pair_boxes = {}
+    for component in layout.components.values():
+        if component.master != plan.macro_master:
+            continue
+        if component.x is None:
+            raise InputError(f"{layout.path}: macro {component.name} is not placed")
+        box = layout.box_um(component, masters)
+        west_width = min(west_width, box[0])
+        row_bottom = min(row_bottom, box[1])
+        match = plan.bank_name.search(component.name.replace("\\", ""))
+        if match:
+            half, group, slot = match.groups()[:3]
+            pair_boxes.setdefault(f"{half}_{group}", {})[slot] = box
+
+    centres = []
+    for region, x_low, x_high, y_low, y_high in (("west", 0.0, west_width, row_bottom, die_y),
+                                                 ("band", 0.0, die_x, 0.0, row_bottom)):
+        columns = max(1, tcl_round((x_high - x_low) / plan.pitch))
+        rows = max(1, tcl_round((y_high - y_low) / plan.pitch))
+        step_x = (x_high - x_low) / columns
+        step_y = (y_high - y_low) / rows
+        for column in range(columns):
+            for row in range(rows):
+                centres.append((region, x_low + (column + 0.5) * step_x, y_low + (row + 0.5) * step_y))
+    return centres + pair_centres(plan, pair_boxes)
+
+
+def pair_centres(plan, pair_boxes):
     # spares.tcl takes the pairs in database order. The DEF lists components by name,
     # which gives the same order for this netlist; a different one fails as misplaced groups.
+    centres = []
     for pair, slots in pair_boxes.items():
         if "0" not in slots or "1" not in slots:
             raise InputError(f"bank pair {pair} lacks slot 0 or 1")
@@ -569,11 +610,11 @@ def group_centres(plan, layout, masters):
         step_y = (y_high - y_low) / plan.pair_groups
         for k in range(plan.pair_groups):
             centres.append((f"pair_{pair}", x, y_low + (k + 0.5) * step_y))
-    return centres, straps
+    return centres
 
 
 def domain_of(plan, region, x, y):
-    if region != "west":
+    if region not in ("west", "band"):
         return None
     for clock, column, low, high in plan.domain_flops:
         if abs(x - column) < plan.pitch / 2 and low <= y <= high:
@@ -988,7 +1029,9 @@ def main():
                         help="DEF after detailed placement")
     parser.add_argument("final", type=Path, nargs="?", default=ROOT / "build/layout/final.def",
                         help="final DEF")
-    parser.add_argument("--settings", type=Path, default=ROOT / "flow/settings.tcl")
+    parser.add_argument("--settings", type=Path, action="append",
+                        help="settings file, given again for a derivative's overlay, which overrides it "
+                        "(default flow/settings.tcl)")
     parser.add_argument("--lef-dir", type=Path, default=ROOT / "build/platform/lef")
     parser.add_argument("--reach", type=float, help="largest distance in um from a register to a group centre "
                         "(default spare_reach of the settings)")
@@ -997,7 +1040,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        plan = Plan(Settings(args.settings))
+        plan = Plan(Settings(args.settings or [ROOT / "flow/settings.tcl"]))
         masters, sites = read_lefs(args.lef_dir)
         for master in {plan.tie, plan.domain_master, *(master for _, master, _ in plan.cells)} - {None}:
             if master not in masters:

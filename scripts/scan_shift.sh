@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Scan shift simulation of the placed or routed gate netlist
 # usage: scripts/scan_shift.sh DESIGN.def|NETLIST.v [SCAN_CHAINS.txt], with SIM, PNR, PLATFORM_DIR and OUT set
+# (SCAN_BENCH replaces the bench)
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -16,6 +17,12 @@ fail() {
 
 [ -n "${SIM:-}" ] || fail "SIM is not set"
 [ -f "$input" ] || fail "no design $input"
+bench=${SCAN_BENCH:-scripts/scan_shift.sv}
+case $bench in
+    /*) ;;
+    *) bench=$root/$bench ;;
+esac
+[ -f "$bench" ] || fail "no bench $bench"
 mkdir -p "$out"
 
 # netlist
@@ -82,7 +89,7 @@ cycles=$((longest + 256))
 plusargs+=("+cycles=$cycles")
 
 # simulation
-printf '%s\n' "$root/scripts/scan_shift.sv" "$netlist" "$out/cells.v" "${hand_models[@]}" > "$out/files.f"
+printf '%s\n' "$bench" "$netlist" "$out/cells.v" "${hand_models[@]}" > "$out/files.f"
 log=$out/scan_shift.log
 echo "scan_shift: $netlist, $flops scan flops, $cycles shift cycles"
 # shellcheck disable=SC2086
