@@ -38,6 +38,7 @@ include scripts/status_cases.mk
 include scripts/n4_function.mk
 include scripts/formal.mk
 include scripts/n4.mk
+include scripts/n4_checks.mk
 
 .PHONY: help platform synth
 
@@ -61,7 +62,7 @@ synth: platform ## gate netlist at the slow corner in build/synth
 floorplan: synth
 
 # reference model and generated cases
-.PHONY: model cases bench function early layout_checks equiv_routed ci
+.PHONY: model cases bench function early layout_checks equiv_routed ci ci_block
 
 model: ## reference model's unit tests
 	python3 -m unittest discover -s model
@@ -102,7 +103,20 @@ layout_checks: gds ## sign-off's layout and timing checks on the routed design
 equiv_routed: gds ## prove the routed netlist equal to the RTL
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/final.v
 
-ci: model cases function gds early check_floorplan check_spares equiv_routed sram_clocks layout_checks status_ci ## what continuous integration runs
+ci_block: model cases function gds early check_floorplan check_spares equiv_routed sram_clocks layout_checks status_ci ## the eight-column block's part of CI
+
+# The block's and the derivative's chains run side by side, each in its own
+# build folders and at its own thread count, once the shared platform and
+# patched sources stand.
+ci: platform status_sources ## what continuous integration runs
+	status=0; \
+	$(MAKE) --no-print-directory ci_block > $(BUILD)/ci_block.log 2>&1 & block=$$!; \
+	$(MAKE) --no-print-directory n4_ci > $(BUILD)/ci_n4.log 2>&1 & derivative=$$!; \
+	wait $$block || { status=1; echo "ci: the block's chain failed"; }; \
+	wait $$derivative || { status=1; echo "ci: the derivative's chain failed"; }; \
+	echo "ci: last lines of $(BUILD)/ci_block.log"; tail -n 60 $(BUILD)/ci_block.log; \
+	echo "ci: last lines of $(BUILD)/ci_n4.log"; tail -n 60 $(BUILD)/ci_n4.log; \
+	exit $$status
 
 # power sources for sign-off's IR check, from the final layout's M7 straps
 bumps: finish ## regenerate signoff/bumps.toml from the final DEF
@@ -129,9 +143,10 @@ reserved_timing_run:
 
 # whole sign-off, outside CI
 .PHONY: signoff bumps reserved_timing reserved_timing_run
-signoff: gds handoff ## both releases' layouts, hand-off views, sign-off, reserved-track timing and own checks
+signoff: gds handoff ## both releases' layouts and the derivative's, hand-off views, sign-off, reserved-track timing and own checks
 	status=0; \
 	signoff run signoff/bfw.toml || status=1; \
 	$(MAKE) reserved_timing own_checks handoff_pins || status=1; \
 	$(MAKE) status_signoff || status=1; \
+	$(MAKE) n4_signoff || status=1; \
 	exit $$status

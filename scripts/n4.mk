@@ -26,3 +26,26 @@ n4_route: n4_synth ## the derivative through detailed routing
 
 n4_gds: n4_synth ## the derivative's final layout and GDS
 	$(N4_MAKE) gds
+
+# Sign-off's early check, its layout and timing checks, and the equivalence
+# proof of the routed netlist, as the block's CI runs them
+.PHONY: n4_early n4_layout_checks n4_equiv_routed n4_signoff n4_ci
+
+n4_early: n4_place ## sign-off's early check of the derivative's placed layout
+	signoff run signoff/bfw_n4.toml --early $(N4_LAYOUT_DIR)/6_detailed_place.def --out $(BUILD)/signoff_n4_early
+
+n4_layout_checks: n4_gds ## sign-off's layout and timing checks on the derivative's routed layout
+	signoff run signoff/bfw_n4.toml --only $(SIGNOFF_LAYOUT) --out $(BUILD)/signoff_n4_layout
+
+n4_equiv_routed: n4_gds ## prove the derivative's routed netlist equal to its RTL
+	$(N4_MAKE) equiv EQUIV_NETLIST=$(N4_LAYOUT_DIR)/final.v EQUIV_DIR=$(N4_DIR)/equiv
+
+# What continuous integration runs of the derivative, beside the block's chain
+n4_ci: n4_cases n4_function n4_gds n4_early n4_check_floorplan n4_equiv_routed n4_layout_checks ## the derivative's part of CI
+
+# Every check of the derivative's configuration, both modes, and its own checks
+n4_signoff: n4_gds ## sign-off of the derivative and its own checks
+	status=0; \
+	signoff run signoff/bfw_n4.toml --out $(BUILD)/signoff/bfw_n4 || status=1; \
+	$(MAKE) --no-print-directory n4_own_checks || status=1; \
+	exit $$status

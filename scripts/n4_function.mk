@@ -26,4 +26,4 @@ n4_bench: status_sources ## every four-column bench run on the patched RTL, in b
 
 # The design description names the patched copy, so the copy comes first
 n4_function: platform status_sources ## sign-off's source checks of bfw_n4: lock, design, bench, coverage, mutants
-	signoff run signoff/bfw_n4.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff_n4_function
+	signoff run signoff/bfw_n4.toml -j $(N4_THREADS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff_n4_function

@@ -141,3 +141,19 @@ print(f"together {len(covered)} of {columns * lines} windows ({100 * len(covered
 sys.exit(1 if failed else 0)
 endef
 export DRC_WINDOWS
+
+# The four-column derivative's routed layout and its placement by unit, the
+# layout drawn at the block's scale (720 pixels for its 295.488 um)
+N4_PICTURES ?= $(PICTURES)/n4
+N4_DEF ?= $(BUILD)/n4/layout/final.def
+
+.PHONY: n4_pictures
+n4_pictures: ## the derivative's routed layout and placement by unit, in PICTURES/n4
+	@test -f $(N4_DEF) || { echo "n4_pictures: no $(N4_DEF), run make n4_gds first"; exit 1; }
+	mkdir -p $(N4_PICTURES)
+	$(PYTHON) scripts/unit_picture.py $(N4_DEF) --prefix u_bfw. --lef $(PLATFORM_LEFS) \
+	    --title "bfw_n4 units, $(notdir $(N4_DEF))" --out $(N4_PICTURES)/placement_units.png
+	DEF=$(N4_DEF) PICTURE=$(N4_PICTURES)/layout.png PLATFORM_DIR=$(PLATFORM_DIR) WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_init scripts/save_picture.tcl > $(N4_PICTURES)/layout.log 2>&1 \
+	    || { tail -20 $(N4_PICTURES)/layout.log; exit 1; }
+	convert $(N4_PICTURES)/layout.png -resize 522x -colors 64 $(N4_PICTURES)/layout.png
