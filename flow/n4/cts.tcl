@@ -76,6 +76,26 @@ set_dont_touch [get_cells {clk_core_root* clk_core_trunk_*}]
 # on it. The upper levels get the rule of their own below.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_gate_root_buffer -apply_ndr none
 
+# Register tree delay
+#
+# The tree here is shallower than the block's, and without a delay in front
+# of its root the SRAM branch, which leaves the port beside the root, led the
+# mean register arrival by only 71 ps at SS and 33 ps at FF at the east end
+# once routed, under the window. The delay stands on the root's input alone,
+# once the tree is built: put in before it, the delay left the mean register
+# arrival where it was (249.8 ps at SS against 250.4).
+unset_dont_touch $root
+for {set stage 0} {$stage < $register_tree_delay_stages} {incr stage} {
+    insert_buffer -load_pins [get_pins -of_objects $root -filter "direction == input"] \
+        -buffer_cell $register_tree_delay_buffer \
+        -location [list $centre_x [expr {$clock_root_y - 2.0 - $stage}]] \
+        -buffer_name clk_core_delay -net_name clk_core_delay
+}
+set_dont_touch $root
+if {$register_tree_delay_stages > 0} {
+    set_dont_touch [get_cells clk_core_delay*]
+}
+
 # Clock ports that still drive registers
 #
 # The tree builder may leave a clock of a few registers as it is, and a port

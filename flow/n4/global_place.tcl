@@ -124,6 +124,11 @@ set groups {}
 set regions {}
 dict for {unit box} $fences {
     set region [odb::dbRegion_create [block] $unit]
+    # The first pair's channel opens on the west units, whose registers
+    # the placer pulled into it, so the pair channels are closed to them.
+    if {[string match pair_* $unit]} {
+        $region setRegionType EXCLUSIVE
+    }
     odb::dbBox_create $region {*}$box
     dict set groups $unit [odb::dbGroup_create $region $unit]
     lappend regions $region

@@ -46,3 +46,7 @@ set spare_domain_flops {
 set clock_root_y        50.0
 set clock_trunk_y_north 55.0
 set clock_trunk_y_south 25.0
+# Buffers in front of the register tree's root, to give the SRAM clock
+# pins their lead (plan, Four-column derivative, Clocks)
+set register_tree_delay_buffer BUFx4_ASAP7_75t_L
+set register_tree_delay_stages 2
