@@ -100,3 +100,9 @@ that decided something.
        failed ones included, the equivalence proof, the figures against
        release 2.0, the summary of its recorded sign-off run and the DRC
        windows that hold the rerouted nets
+   * - ``n4-first-pass.rst``, ``signoff-excerpt-n4.txt``
+     - the four-column derivative ``bfw_n4``: its first synthesis by unit
+       against the eight-column build, the outline fixed at its first
+       placement, the floorplan, clock and placement trials, failed ones
+       included, and its first full pass with every sign-off check and the
+       own checks

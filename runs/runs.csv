@@ -50,3 +50,10 @@ date,commit,run,stage,clk_core_wns_ps,clk_core_tns_ps,hold_wns_ps,overflow,drc,c
 2026-12-26,92a07e3,release 2.1 record (signoff run signoff/bfw_status.toml --record),routed and signed-off checks,14.3,0,0.86,0,0,59880,9551.8,every check passed but faults (one fault's file missing; --only faults then 11 of 11); 86 nets rerouted; reserved-track coupling x2 +10.9 ps; overflow is the ECO's incremental global route
 2026-12-27,05dd1b8,CI rehearsal (clean clone empty home),CI,,,,,,,,make ci passed in 38.9 minutes with release 2.1's part (3 minutes of it on a built tree) while a clean make signoff and two DRC draws shared the machine; both layouts byte for byte the recorded ones
 2026-12-27,a3f80c2,release 2.1 make signoff and signoff --release (clean checkout),routed and signed-off checks,14.3,0,0.86,0,0,59880,9551.8,release 2.0 SIGNOFF PASS (30) and release 2.1 SIGNOFF PASS (31 incl. frozen and record) in make signoff (exit 0; 58 minutes on reused layouts); --release SIGNOFF PASS (31); both layouts byte for byte; reserved-track coupling x2 +10.9 ps
+2026-12-27,9ac43ec (working tree),bfw_n4 first synthesis,synthesis,-155.2,-26041.4,,,,29291,17002.6,four-column derivative; ideal clocks and unbuffered wires; 6966 registers; 9 macros; area includes the macros (4362.3 um2 of cells); SLVT 6.4%
+2026-12-27,25dbe05 (working tree),bfw_n4 N1: one macro row and pins by script,detailed route,-10.0,-43.7,,,11,,,placed slack with ideal clocks; 9 M3 shorts between south pins and VSS under the M5 strap pairs; the ECO stage stopped on the router's violations
+2026-12-27,25dbe05,bfw_n4 N2: south pins off the strap pairs,routed and signed-off checks,15.5,0,2.36,5,0,,5502,sign-off slack and layout checks passed; antenna bits interleaved along the east edge and the column fences overlapping; overflow 7 in the first pass
+2026-12-27,0e38be9,bfw_n4 N3: bus bits in index order,routed and signed-off checks,14.9,0,1.47,0,0,33541,5487.5,whole sign-off 28 checks passed (record failed: not released); own checks: SRAM window missed at g3 (33.2 ps at FF) and 11 strangers in the first pair channel
+2026-12-27,0e38be9 (working tree),bfw_n4 N4: SRAM row net split in two,routed,14.8,0,2.5,,0,,,SRAM leads 65.1 to 79.3 ps at SS and 26.0 to 38.7 ps at FF; dropped
+2026-12-27,1a5685e,bfw_n4 N5 first full pass: register tree delay and closed pair fences,routed and signed-off checks,14.7,0,3.27,2,0,33902,5500.3,SIGNOFF OPEN (28 passed; record pending until release); SRAM leads 124.6 to 148.0 ps at SS and 64.0 to 85.7 ps at FF; coupling x2 +14.0 ps; IR 1.07%; 78.9 mW; own checks pass with 5 known strangers
+2026-12-27,1a5685e (working tree),bfw_n4 N6: strangers moved out after global placement,detailed placement,10.1,0,,,,,,4 moved and 2 back at legalization; placed slack 22.4 to 10.1 ps; dropped
