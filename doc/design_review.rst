@@ -751,10 +751,11 @@ on the estimate of 222.912 x 149.04 um that the review saw.
        estimate. The branch's extra 150 um would cost about 120 ps at the
        plan's wire figure, and delay buffers can only lower the lead.
      - medium
-     - The lead is read on the derivative's own tree before routing. The
-       branch leaves the port beside the root, and the tree gave 103.8 to
-       106.2 ps at SS and 56.5 to 58.9 ps at FF with no delay buffer,
-       inside the window.
+     - The lead is read on the derivative's own layout. The first routed
+       layout led by only 70.7 ps at SS and 33.2 ps at FF at the east end,
+       so two buffers now stand in front of the register tree's root once
+       the tree is built, which raises every lead alike: 124.6 to 148.0 ps
+       at SS and 64.0 to 85.7 ps at FF once routed.
      - ``make n4_sram_clocks`` on the routed layout.
    * - Q3
      - The W1 to W2 route is about 212 um and W2 to W3 about 138 um,

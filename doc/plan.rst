@@ -2336,8 +2336,12 @@ the middle of the south edge (Q7). The floorplan check holds every pin side.
 Keep-outs, M7 and grid
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The pair channels get the 50% partial blockage of the block during global
-placement, and the bus turn under the row is held to 50% of cells. On M7 the
+During global placement each pair channel is a fence closed to other
+units' cells, and the bus turn under the row is held to 50% of cells. Five
+layer registers of the apply control and the expander, which feed every
+pair, still end in the first pair's channel, which opens on the west
+units, and the floorplan check names them as known exceptions until the
+derivative's closure. On M7 the
 block keeps off tracks 15 to 32 of every 3.072 um period from the west edge,
 69 whole periods and 36 tracks, so every reserved bundle lies whole in the
 die. The grid keeps the block's straps and pitches (M5 0.216 um and M6
@@ -2378,10 +2382,14 @@ path to W1 and the write path from the pair-channel registers are the
 eight-column north row's, with the same wires, so the bounds stand: every
 macro leads the mean register arrival by 70 to 155 ps at SS and 40 to 150 ps
 at FF. The branch is longer than the block's, from the south edge to the
-north end of the row, but so is the register tree's path to the pair
-channels, and the lead is read on the derivative's own tree before routing
-(Q2). The first tree gave 103.8 to 106.2 ps at SS and 56.5 to 58.9 ps at FF
-with no delay buffer.
+north end of the row, while the register tree is shallower (a mean
+``clk_core`` arrival of 250 ps at SS against the block's 310 ps), so the
+lead is read on the derivative's own layout (Q2). Without help the routed
+branch led by only 70.7 ps at SS and 33.2 ps at FF at the row's east end.
+Two ``BUFx4`` in front of the register tree's root, put in once the tree is
+built, delay every register alike, and the routed leads are 124.6 to
+148.0 ps at SS and 64.0 to 85.7 ps at FF, with the read hold at SS, which
+binds the window from above, keeping 14.7 ps.
 
 Scan and spares
 ~~~~~~~~~~~~~~~
