@@ -163,7 +163,12 @@ SIGNOFF OPEN with 28 checks passed and only ``record`` open, since the
 derivative is not released and ``runs/signoff.csv`` has no row for it
 (listed in ``signoff/pending``). That run had no fault listed; the 15
 faults of the own checks were then added and ``signoff run
-signoff/bfw_n4.toml --only faults`` ran them (below).
+signoff/bfw_n4.toml --only faults`` passed 15 of 15: each own check passes
+on the layout's copy and fails with its message on a damaged one. Three of
+them failed on their first listing (the reset faults damaged the patched
+copy, which the sources' stage then wrote again, and ten times the SRAM
+clock wire's resistance left the lead inside the window), and now damage
+the sources and the patch, and a hundred times the resistance.
 ``runs/signoff-excerpt-n4.txt`` holds the report's summary lines.
 
 .. list-table:: Figures of the first full pass against the specification's targets
