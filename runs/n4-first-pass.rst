@@ -234,3 +234,21 @@ with three survivors, each reachable only with a timing the model cannot
 name (a fronthaul reset while the FIFO is full, the core reset's release
 moved within its allowed 200 ns, and the cycle in which the FIFO's write
 side is itself in reset).
+
+Continuous integration
+----------------------
+
+``make ci`` now runs the block's chain (``ci_block``, at 8 threads) and the
+derivative's (``n4_ci``, at 6) side by side, each logging to its own file.
+From a clean clone of commit 94faa40 with an empty home folder, ``.ci/run``
+passed in 39.3 minutes, against the aim of about 30, while a sign-off
+faults run (ten minutes, mostly on one core) shared the machine and its last
+four minutes overlapped the start of a clean ``make signoff``. The derivative's chain ended after 21 minutes (its sign-off
+source checks took 2.5 minutes, its layout 10). The block's chain is the
+long pole: its layout ended after 16 minutes, then its own checks, its
+equivalence proof and sign-off's layout and timing checks (7.5 minutes) and
+release 2.1's part (9 minutes) ran one after another, all slower for the
+derivative's chain beside them. The block's chain alone took about 27
+minutes before. The aim is missed by about 9 minutes, and release 2.1's
+source checks, which need no layout, are the first candidate to move to the
+derivative's side.

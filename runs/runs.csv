@@ -57,3 +57,4 @@ date,commit,run,stage,clk_core_wns_ps,clk_core_tns_ps,hold_wns_ps,overflow,drc,c
 2026-12-27,0e38be9 (working tree),bfw_n4 N4: SRAM row net split in two,routed,14.8,0,2.5,,0,,,SRAM leads 65.1 to 79.3 ps at SS and 26.0 to 38.7 ps at FF; dropped
 2026-12-27,1a5685e,bfw_n4 N5 first full pass: register tree delay and closed pair fences,routed and signed-off checks,14.7,0,3.27,2,0,33902,5500.3,SIGNOFF OPEN (28 passed; record pending until release); SRAM leads 124.6 to 148.0 ps at SS and 64.0 to 85.7 ps at FF; coupling x2 +14.0 ps; IR 1.07%; 78.9 mW; own checks pass with 5 known strangers
 2026-12-27,1a5685e (working tree),bfw_n4 N6: strangers moved out after global placement,detailed placement,10.1,0,,,,,,4 moved and 2 back at legalization; placed slack 22.4 to 10.1 ps; dropped
+2026-12-27,94faa40,CI rehearsal (clean clone empty home),CI,,,,,,,,make ci passed in 39.3 minutes (aim about 30): the derivative's chain 21 minutes beside the block's chain with release 2.1's part; the last 4 minutes overlapped the start of a clean make signoff
