@@ -252,3 +252,27 @@ derivative's chain beside them. The block's chain alone took about 27
 minutes before. The aim is missed by about 9 minutes, and release 2.1's
 source checks, which need no layout, are the first candidate to move to the
 derivative's side.
+
+Releases 2.0 and 2.1 from a clean checkout
+------------------------------------------
+
+In a clean clone of commit bc03a44 (the derivative's scripts as they stand
+at the end of this pass; later commits change records and documents only),
+with an empty build folder, ``make signoff`` rebuilt release 2.0's layout
+(final DEF aabf989a3c14, GDS b2e92cad05b6) and release 2.1's ECO on it
+(final DEF a00d5489da3f, GDS 1c722c884819), byte for byte the recorded
+ones. Sign-off of ``signoff/bfw.toml`` ended SIGNOFF PASS (30 checks) and
+of ``signoff/bfw_status.toml`` SIGNOFF PASS (31 checks, the frozen check,
+11 faults and the record included). Both releases' reserved-track timing
+(coupling counted twice, at least +7.4 and +10.0 ps), own checks and
+hand-off LEFs against release 1.3's pin table passed, and so did release
+2.1's property check with its nine planted faults.
+The derivative's layout, built from the same clone beside the releases'
+sign-off, came out byte for byte as above (final DEF fde134c63fa2, GDS
+f4da87e8bbfb).
+The derivative's part of the same ``make signoff`` then ran its whole
+sign-off with the faults listed: SIGNOFF OPEN, 29 checks passed (the faults
+check 15 of 15) and ``record`` open as listed, and its own checks passed
+(0 of 10 failed). ``make signoff`` ended with exit 0 after 142 minutes, its
+layouts built from scratch and the derivative's built beside the releases'
+sign-off.

@@ -58,3 +58,4 @@ date,commit,run,stage,clk_core_wns_ps,clk_core_tns_ps,hold_wns_ps,overflow,drc,c
 2026-12-27,1a5685e,bfw_n4 N5 first full pass: register tree delay and closed pair fences,routed and signed-off checks,14.7,0,3.27,2,0,33902,5500.3,SIGNOFF OPEN (28 passed; record pending until release); SRAM leads 124.6 to 148.0 ps at SS and 64.0 to 85.7 ps at FF; coupling x2 +14.0 ps; IR 1.07%; 78.9 mW; own checks pass with 5 known strangers
 2026-12-27,1a5685e (working tree),bfw_n4 N6: strangers moved out after global placement,detailed placement,10.1,0,,,,,,4 moved and 2 back at legalization; placed slack 22.4 to 10.1 ps; dropped
 2026-12-27,94faa40,CI rehearsal (clean clone empty home),CI,,,,,,,,make ci passed in 39.3 minutes (aim about 30): the derivative's chain 21 minutes beside the block's chain with release 2.1's part; the last 4 minutes overlapped the start of a clean make signoff
+2026-12-27,bc03a44,make signoff (clean checkout): releases 2.0 and 2.1 and the derivative,routed and signed-off checks,,,,,,,,exit 0 in 142 minutes with every layout from scratch; release 2.0 SIGNOFF PASS (30) and 2.1 SIGNOFF PASS (31) with layouts byte for byte (aabf989a3c14 and a00d5489da3f); bfw_n4 SIGNOFF OPEN (29 passed with 15 of 15 faults; record pending) on a layout byte for byte the first pass's (fde134c63fa2); own checks of all three passed
