@@ -35,6 +35,7 @@ include scripts/power.mk
 include scripts/paths.mk
 include scripts/status.mk
 include scripts/status_cases.mk
+include scripts/repair.mk
 include scripts/n4_function.mk
 include scripts/formal.mk
 include scripts/n4.mk

@@ -38,7 +38,7 @@ n4_scan_shift: ## shift a pattern through every scan chain of the derivative's l
 	test $$(grep -c '^    bfw_n4 dut ($$' $(N4_SCAN_BENCH)) -eq 1
 	SCAN_BENCH=$(N4_SCAN_BENCH) $(N4_MAKE) scan_shift OWN_CHECKS=$(N4_OWN)
 
-n4_xcheck: status_sources ## four-state reset run of the derivative's RTL, release 2.1's flags included
+n4_xcheck: repair_sources ## four-state reset run of the derivative's RTL, release 2.1's flags included
 	mkdir -p $(N4_DIR)
 	sed -e 's/^    bfw dut (/    bfw_n4 dut (/' -e 's/logic \[255:0\] ant_data;/logic [127:0] ant_data;/' \
 	    -e 's/\^dut\.u_regs\.config_ant_mute}/^dut.u_bfw.u_regs.config_ant_mute, ^dut.u_bfw.u_regs.status_flags}/' \
