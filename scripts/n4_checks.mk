@@ -15,14 +15,14 @@ N4_OWN_CHECKS := n4_route_overflow n4_check_floorplan n4_scan_shift n4_xcheck n4
 
 .PHONY: $(N4_OWN_CHECKS) n4_own_checks
 
-# Five layer registers of the apply control and the expander feed every
-# pair's layer select, and the placer keeps them in the first pair's
-# channel, which opens on the west units, although that channel's fence is
-# closed to them during global placement. They stand as known exceptions
-# until the derivative's closure (runs/n4-first-pass.rst); the check fails
-# on any other stranger and on any of these that leaves.
-N4_FLOORPLAN_KNOWN := u_bfw.u_apply.layer[0]$$_SDFF_PP0_ u_bfw.u_apply.layer[1]$$_SDFF_PP0_ \
-    u_bfw.u_apply.layer[2]$$_SDFF_PP0_ u_bfw.u_expander.write_layer[1]$$_DFFE_PP_ u_bfw.u_expander.write_layer[2]$$_DFFE_PP_
+# Two bundle registers of the apply control feed every pair's read address,
+# and the placer keeps them in the first pair's channel, which opens on the
+# west units, although that channel's fence is closed to them during global
+# placement (the first pass kept five layer registers there instead). They
+# stand as known exceptions until the derivative's closure
+# (runs/port-repair.rst); the check fails on any other stranger and on any
+# of these that leaves.
+N4_FLOORPLAN_KNOWN := u_bfw.u_apply.bundle[2]$$_SDFFE_PP0P_ u_bfw.u_apply.bundle[3]$$_SDFFE_PP0P_
 
 n4_check_floorplan: ## the derivative's placed layout (or N4_FLOORPLAN_DEF) held to its floorplan and scan targets
 	DEF=$(N4_FLOORPLAN_DEF) FLOORPLAN_KNOWN='$(N4_FLOORPLAN_KNOWN)' $(N4_MAKE) check_floorplan
