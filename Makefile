@@ -109,7 +109,7 @@ ci_block: model cases function gds early check_floorplan check_spares equiv_rout
 # The block's and the derivative's chains run side by side, each in its own
 # build folders and at its own thread count, once the shared platform and
 # patched sources stand.
-ci: platform status_sources ## what continuous integration runs
+ci: platform status_sources repair_sources ## what continuous integration runs
 	status=0; \
 	$(MAKE) --no-print-directory ci_block > $(BUILD)/ci_block.log 2>&1 & block=$$!; \
 	$(MAKE) --no-print-directory n4_ci > $(BUILD)/ci_n4.log 2>&1 & derivative=$$!; \
