@@ -818,3 +818,52 @@ on the estimate of 222.912 x 149.04 um that the review saw.
      - The plan gives the first synthesis and placement figures, and
        groups of 10 cells with a domain flip-flop in some.
      - The first synthesis record.
+
+
+Port defects of release 2.1
+---------------------------
+
+Two defects of release 2.1's function at the ports were filed after its
+sign-off, each with its input, what came out and the cause. They stand here
+with the repair and the runs that cover it. Release 2.1's layout keeps both;
+the RTL after it and ``bfw_n4`` carry the repair (plan, Port repair).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A section cut by ``rst_fh_n`` while it waits for a slot or is queued
+       behind another is not dropped: the decompressor ends it as a whole
+       section, the expander never learns of the cut, and the section later
+       takes a free slot and writes the records that it received, holding
+       the stream back until then. A cut beam-ID section is applied. Where
+       the cut section's own beats fill the crossing, its abort word is not
+       read at all until a slot frees.
+     - high
+     - The crossing looks ahead for the abort word behind the beats that
+       it holds; the decompressor withdraws or reports the cut section and
+       drops its beats, and the expander drops it from the preparation
+       stage or the walk with its pending write, so it takes no slot that
+       it has not taken and writes nothing more.
+     - Bench run ``reset_fh``: the defect report's two inputs, a cut
+       section whose abort waits behind 32 payload beats, and a beam-ID
+       section cut in its trailing beats; each fails on release 2.1's RTL.
+   * - P2
+     - Before the first switch after ``rst_core_n`` a section takes slot 0,
+       which the array reads, and its writes wait while the array reads
+       the same macro pair. At one or two layers with the IQ stream back to
+       back the writes wait for the whole symbol and are suppressed and
+       counted late at the next ``iq_first``.
+     - medium
+     - No section takes the slot that the array reads: before the first
+       switch a section takes slot 1 or waits for the switch. No write then
+       meets a read of its slot, and the write hold is removed.
+     - Bench run ``slots``: the defect report's input at one and at two
+       layers, and a section that waits for the switch while slot 1 fills
+       for another symbol; each fails on release 2.1's RTL.

@@ -50,8 +50,8 @@ again from the new layout; the GDS, netlist and SPEF are new.
 
 The four flag registers are spare flip-flops on ``clk_core`` leaves of the
 register block and sit on scan chain 0, which grows from 728 to 732
-flip-flops (the other ``clk_core`` chains hold 727); 127 spare flip-flops
-stay off the chains.
+flip-flops (chain 7 holds 728 and the other ``clk_core`` chains 727); 127
+spare flip-flops stay off the chains.
 
 .. list-table:: Spare cells left after release 2.1
    :header-rows: 1
@@ -177,7 +177,7 @@ Outline and pins
 The block is 295.488 x 196.56 um (58,081 um2), with its origin at the
 south-west corner. Every signal pin sits on the die edge.
 
-.. list-table:: Pins (um from the south-west corner)
+.. list-table:: Pins of release 2.1's hand-off LEF, the same from release 1.3 on (um from the south-west corner)
    :header-rows: 1
 
    * - edge
@@ -189,12 +189,12 @@ south-west corner. Every signal pin sits on the die edge.
      - ``iq_*``
      - 39
      - M4
-     - y = 85.056 to 99.000
+     - y = 85.152 to 103.416
    * - west
      - ``sec_*``
      - 67
      - M4
-     - y = 113.568 to 127.704
+     - y = 113.568 to 128.568
    * - east
      - ``ant_data``
      - 256
@@ -217,7 +217,7 @@ south-west corner. Every signal pin sits on the die edge.
      - M7
      - x = 147.520 to 147.552 (track 1 of period 48)
 
-.. list-table:: ``ant_data`` pins on the east edge
+.. list-table:: ``ant_data`` pins on the east edge, release 2.1's hand-off LEF
    :header-rows: 1
 
    * - antenna
@@ -231,13 +231,13 @@ south-west corner. Every signal pin sits on the die edge.
      - 146.976 to 149.976
    * - 2
      - 95 to 64
-     - 122.880 to 125.880
+     - 127.392 to 130.392
    * - 3
      - 127 to 96
      - 98.784 to 101.784
    * - 4
      - 159 to 128
-     - 94.752 to 97.752
+     - 74.784 to 77.784
    * - 5
      - 191 to 160
      - 70.656 to 73.656
@@ -440,7 +440,7 @@ registers. The chip balances its ``clk_core`` tree to the insertion delay
 below, so that neighbouring instances see the antenna and IQ paths as the
 block was signed off.
 
-.. list-table:: Clocks and their mean register arrival (ps)
+.. list-table:: Clocks: pins of release 2.1's hand-off LEF, mean register arrival (ps) of release 1.2's sign-off
    :header-rows: 1
 
    * - clock
@@ -457,13 +457,13 @@ block was signed off.
      - 188.4
    * - ``clk_fh``
      - 390.625 MHz (2.56 ns)
-     - south edge, M3, x = 8.217 um
+     - south edge, M3, x = 14.481 um
      - 188.0
      - 139.2
      - 111.7
    * - ``clk_reg``
      - 100 MHz (10 ns)
-     - south edge, M3, x = 22.905 um
+     - south edge, M3, x = 23.553 um
      - 86.1
      - 62.6
      - 49.2
@@ -599,20 +599,24 @@ clocks run at 100 MHz, the resets are held inactive, and every clock gate is
 open. The scan flops have only an inverted output, so a chain of odd length
 returns its pattern inverted.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains of release 2.1 (its layout's chain record)
    :header-rows: 1
 
    * - chains
      - clock
      - flops each
      - at ``scan_out``
-   * - 0 to 5, 7 to 12
+   * - 0
      - ``clk_core``
-     - 721
+     - 732
+     - as sent
+   * - 1 to 6, 8 to 13
+     - ``clk_core``
+     - 727
      - inverted
-   * - 6, 13
+   * - 7
      - ``clk_core``
-     - 720
+     - 728
      - as sent
    * - 14
      - ``clk_fh``
@@ -623,9 +627,10 @@ returns its pattern inverted.
      - 95
      - inverted
 
-The chains hold 11,278 flops, and the longest takes 1,091 shift cycles,
-about 11 us at 100 MHz. The project's scan shift simulation of the routed
-netlist found every length and inversion as listed. A chip that joins chains of different clocks, or of
+The chains hold 11,370 flops, and the longest takes 1,091 shift cycles,
+about 11 us at 100 MHz. The project's scan shift simulation of release
+2.1's routed netlist (``make scan_shift`` on its layout) found every length
+and inversion as listed. A chip that joins chains of different clocks, or of
 different instances, needs its own lockup latches between them. In
 functional mode ``scan_en`` must be 0.
 
@@ -715,6 +720,17 @@ Liberty view for ``shift``.
 Open items
 ----------
 
+* Release 2.1 has two defects at the ports that its layout keeps; the RTL
+  after it and ``bfw_n4`` mend them (interface specification, Symbol slots
+  and Resets). A section cut by ``rst_fh_n`` while it waits for a slot or is
+  queued behind another holds the stream back, then takes a free slot and
+  writes what it had received. And before the first switch after
+  ``rst_core_n``, a section's writes into slot 0 wait while the array reads
+  the same macro pair, so at one or two layers with the IQ stream back to
+  back up to the next ``iq_first`` they are lost and counted late.
+  Real-time traffic leaves idle cycles at one or two layers and does not
+  meet the second; test sources and bring-up patterns can, unless they
+  leave a gap in the IQ stream.
 * Release 2.0's global route leaves 3 gcell edges one track over the 25%
   derated capacity after the stage's repair (4 in its first pass), beside
   the bus crossing's middle M5 strap pair and in the west region. Detailed

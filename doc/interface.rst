@@ -16,6 +16,12 @@ with ``N_ANT`` of 4 and the same ports, except that ``ant_data`` is 128 bits
 wide and carries antennas 0 to 3. Antenna ``a`` of a weight vector or of
 ``ant_data`` occupies bits ``32a+31`` to ``32a``.
 
+Release 2.1 is the eight-column block's current layout. The RTL after it,
+from which ``bfw_n4`` is built, mends two defects of release 2.1 at the
+ports: a section cut short by ``rst_fh_n`` (Resets) and the slot that a
+section takes before the first switch after ``rst_core_n`` (Symbol slots).
+Where release 2.1 differs, the text says so.
+
 Ports
 -----
 
@@ -153,8 +159,10 @@ Ports
      - shift clocks
      - scan chain outputs
 
-The three clocks are mutually asynchronous. Every input is sampled, and every
-output launched, on the rising edge of its clock.
+The three clocks are mutually asynchronous, and each runs at the frequency
+given above; the times below (the reset length, the section rate) rest on
+them. Every input is sampled, and every output launched, on the rising edge
+of its clock.
 
 Layer IQ stream
 ---------------
@@ -209,7 +217,9 @@ antenna sample equals that layer's sample.
 Latency is counted from the clock edge that accepts an RE's layer-0
 transfer to the edge at which ``ant_valid`` goes high for it. Without gaps it
 is exactly ``9 + LAYERS`` cycles (17 at eight layers), within the
-specification's bound of 21. A gap adds its length.
+specification's bound of 21. A gap between the RE's own transfers adds its
+length, and ``ant_valid`` rises 10 cycles after the edge that accepts the
+RE's last layer.
 
 From release 1.3 antennas can be muted through ``ANT_MUTE``. When the
 symbol of an RE was sampled with bit ``a`` set, antenna ``a``'s 32 bits of
@@ -286,16 +296,21 @@ that is, to bundles ``floor(startPrb / BUNDLE_PRB)`` to
 ``floor(end / BUNDLE_PRB)``. A beam-ID section writes its beam's eight
 weights into each of these bundles. A weight section writes its k-th record
 into the k-th of them. Records past the last bundle are ignored, and bundles
-past the last record keep their contents. ``NUM_PRB`` and ``BUNDLE_PRB`` are
-sampled when the section's header is processed.
+past the last record keep their contents. ``LAYERS``, ``NUM_PRB`` and
+``BUNDLE_PRB`` are sampled when the section's header is processed, for these
+rules and the drop rules below (not the IQ path's copies of its last
+``iq_first``). Headers are processed in stream order as the block takes them
+in, which can be while sections ahead still wait for a slot or write, so a
+write to ``LAYERS`` or ``BAND`` while sections are in the block may apply to
+them either way.
 
 A section is dropped, and ``DROP_COUNT`` counts it, when its ``symbol`` is
 above 13, its ``startPrb`` is ``NUM_PRB`` or more, its ``numPrb`` is 0, its
 ``layer`` is ``LAYERS`` or more, or it is a weight section whose
-``iqWidth`` is 1 to 7. A dropped section is drained up to its
-``sec_tlast`` and writes nothing. These rules are applied before the slot
-rules below, so a dropped section is never late, never waits and takes no
-slot.
+``iqWidth`` is 1 to 7. ``DROP_COUNT`` counts it when its header is
+processed. A dropped section is drained up to its ``sec_tlast`` and writes
+nothing. These rules are applied before the slot rules below, so a dropped
+section is never late, never waits and takes no slot.
 
 Symbol slots
 ------------
@@ -315,21 +330,21 @@ When the expander takes up a section for symbol ``y``:
 1. If it is late, it is dropped, drained to its ``sec_tlast`` and counted
    in ``LATE_COUNT``.
 2. Otherwise, if a slot is filling with tag ``y``, the section writes it.
-3. Otherwise, if a slot is free, the section takes it: the slot becomes
-   filling with tag ``y``.
+3. Otherwise, if a slot other than the one that the array reads is free,
+   the section takes it: the slot becomes filling with tag ``y``.
 4. Otherwise the section waits, holding back the stream, until one of the
    three cases above applies.
-
-When both slots are free, a section takes slot 0.
 
 At each ``iq_first`` for symbol ``y``, in this order:
 
 1. If a filling slot has tag ``y``, it becomes the reading slot and the
-   slot read before becomes free. Otherwise the array keeps reading its
-   current slot and ``MISSING_COUNT`` counts the symbol.
+   reading slot, if there is one, becomes free. Otherwise the array keeps
+   reading its current slot and ``MISSING_COUNT`` counts the symbol.
 2. ``cur`` becomes ``y``.
 3. Any other filling slot whose tag is now late is freed, and counted in
    ``LATE_COUNT``. This clears weights sent for a symbol whose IQ never came.
+   A section still writing a slot that this step frees finishes its writes
+   into it and is not counted again.
 
 If a section is still writing its slot when that slot becomes the reading
 slot, the rest of its writes are suppressed (the array's reads always win),
@@ -345,10 +360,15 @@ An ``iq_symbol`` above 13 matches no slot: the array keeps its slot,
 symbol, so the position counters restart and the configuration is sampled.
 
 Until the first ``iq_first`` that finds its slot after ``rst_core_n``, the
-array reads slot 0 whatever its state. A section may then be filling slot 0
-while IQ runs. Its writes wait for the cycles in which the array does not
-read the same macro pair, so none is lost, and the antenna samples of that
-time use whatever slot 0 holds at the moment of each read.
+array reads slot 0 whatever its state, and no section takes slot 0: a
+section that needs a slot takes slot 1 if it is free and otherwise waits
+for a switch. So no write meets the array's reads, and the antenna samples
+of that time use what slot 0 held before the reset. Release 2.1 takes
+slot 0 then like any free slot (slot 0 first when both are free), and the
+writes into it wait for the cycles in which the array does not read the same
+macro pair, so at one or two layers with the IQ stream back to back they
+wait for the whole symbol, and if the next ``iq_first`` is their own
+symbol's, the rest are suppressed and counted late.
 
 Section rate
 ------------
@@ -359,7 +379,9 @@ the longer of its beats at 2.56 ns each and its written bundles at 0.709 ns
 each. The sections of one symbol must together take at least 100 ns less
 than the symbol's IQ time, ``NUM_PRB * 12 * LAYERS * 0.709`` ns, or the
 last ones arrive late. The bound counts every beat, header and padding
-included.
+included. Unless it waits for a slot, a section has made its last write at
+most 100 ns plus its expander time after the later of the edge that accepts
+its last beat and the previous section's last write.
 
 For example, at ``NUM_PRB`` 50, ``BUNDLE_PRB`` 1 and eight layers, the IQ
 time is 3,403 ns. At ``iqWidth`` 13 each layer's section is 1 + 166 beats
@@ -374,8 +396,10 @@ The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` and holds all four until it samples ``reg_ack`` high. It then
 lowers ``reg_req`` for at least one cycle before its next request.
 ``reg_ack`` is high for exactly one cycle per request, and ``reg_rdata``
-holds the read data in that cycle (0 for a write). An access takes about six
-``clk_reg`` cycles, and accesses to the beam window a few core cycles more.
+holds the read data in that cycle (0 for a write). Outside resets
+``reg_ack`` comes at most ten ``clk_reg`` cycles after the edge that raises
+``reg_req``, which a host can take as its time-out. The block takes five or
+six, and accesses to the beam window a few core cycles more.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -444,8 +468,10 @@ holds the read data in that cycle (0 for a write). An access takes about six
      - beam ``b``, antenna ``a`` at 0x1000 + 8b + a, one complex weight
        (antennas 4 to 7 read 0 at four columns)
 
-Unused bits read as 0. Other addresses read as 0 and ignore writes, and are
-acknowledged like any other.
+Unused bits read as 0 and a write ignores them, and the refusal rules
+below judge the fields alone, so a write of 0xFFFF_FFF3 to ``LAYERS`` sets
+3. Other addresses read as 0 and ignore writes, and are acknowledged like
+any other.
 
 A write to ``LAYERS`` outside 1 to 8, or to ``BAND`` with ``NUM_PRB`` outside
 1 to 273, ``BUNDLE_PRB`` outside 1 to 16 or more than 128 bundles
@@ -510,8 +536,11 @@ Resets
 
 Each domain has its own active-low reset. A reset pin may be asserted at
 any time, and must stay low for at least 200 ns with all three clocks
-running. The block leaves reset within 200 ns of the pin's release, and the
-blocked ports are ready again by then.
+running. Every port that a reset holds (below) is low within 60 ns of its
+pin's fall. The block leaves reset within 200 ns of the pin's release, and
+the held ports resume by then; ``sec_tready`` is then subject only
+to the backpressure of sections that the block holds (a section waiting for
+a slot, or a full queue).
 
 .. list-table:: What each reset does
    :header-rows: 1
@@ -546,10 +575,22 @@ resets have been released.
 The fronthaul source shares ``rst_fh_n``, so after ``rst_fh_n`` the first
 beat is a header. The section that was in flight is dropped and counted in
 ``RESET_COUNT`` (from release 2.1 it also sets ``STATUS`` bit 4); weights it
-had written stay. After ``rst_core_n`` alone the
-source may be in mid-section, so the block discards beats up to and including
-the next ``sec_tlast`` unless the last beat it accepted before the reset was
-a ``sec_tlast``. Sections already accepted and not yet written are lost.
+had written stay. The block sees the cut, and counts it, within 30 ns of the
+pin's fall, or, where the cut section is still behind beats of a section
+that waits for a slot, as soon as those beats have passed. From then on the cut section makes no further write, takes no slot that it
+has not taken and holds nothing back, whether it was writing, waiting for a
+slot or queued behind other sections; a slot that it had taken stays
+filling with its tag. A ``DROP_COUNT`` or ``LATE_COUNT`` that its header got
+before stands, and no other counter counts it. Whole sections accepted
+before the reset and not yet written are kept and applied, and are not
+counted. In release 2.1 a cut section that waits for a slot or is queued
+behind another section holds the stream back, then takes a free slot and
+writes the records that it received, or its beam for a beam-ID section cut
+in its trailing beats.
+
+After ``rst_core_n`` alone the source may be in mid-section, so the block
+discards beats up to and including the next ``sec_tlast`` unless the last
+beat it accepted before the reset was a ``sec_tlast``. Sections already accepted and not yet written are lost.
 
 The register host shares ``rst_reg_n`` and keeps ``reg_req`` low while it is
 asserted, so a request held when the reset ends is a new one. A register
@@ -559,8 +600,9 @@ once or not at all, and the host sees no ``reg_ack`` for it.
 A register access that is in flight when ``rst_core_n`` falls ends in one of
 two ways, and the order is free. If the core completed it before it saw the
 reset, ``reg_ack`` can still arrive up to 60 ns after the pin falls, and a
-write in it is then undone by the reset. Otherwise it is completed after the
-core leaves reset: the host, which still holds ``reg_req``, receives its
+register write in it is then undone by the reset, while a beam window write
+has reached the SRAM before its ``reg_ack`` and stays there. Otherwise it is
+completed after the core leaves reset: the host, which still holds ``reg_req``, receives its
 ``reg_ack`` then, and a write is applied after the reset values. A request
 raised while ``rst_core_n`` is low always ends the second way.
 

@@ -2434,3 +2434,74 @@ Expected figures
    * - latency
      - 21 cycles
      - 17 cycles
+
+
+Port repair
+-----------
+
+Two defects of release 2.1 at the ports (design review, Port defects of
+release 2.1) are mended in the RTL, the model and the interface
+specification. The repair adds no feature. Its RTL and model changes are the
+patches in ``repair/``, which make applies to release 2.1's patched copy
+(``build/status/src``) in ``build/repair/src``; ``bfw_n4`` builds from that
+copy, and releases 2.0 and 2.1 keep their own sources and layouts.
+
+Cut sections
+~~~~~~~~~~~~
+
+A section cut by ``rst_fh_n`` already ends in an abort word that the
+fronthaul side appends in the crossing's spare entry. Reading it in stream
+order is not enough: a cut section that waits for a slot fills the
+decompressor's window and record stages, and its remaining beats and the
+abort then sit in the crossing until a slot frees.
+
+* The crossing's read side keeps a register, ``abort_ahead``, that is set
+  when, among the words from the read pointer up to the synchronized write
+  pointer, the first last beat or abort is an abort. The window is laid over
+  two laps of the sixteen entries, so no word is rotated, and a five-level
+  tree finds the first section end. Every word it reads is covered by the
+  synchronized write pointer, the same qualification as the normal read, and
+  sign-off's crossing list names the register beside ``read_word``. The
+  register is cleared by the read reset and held clear during the read
+  hold. With the output word put in front it tells whether the section at
+  the read side is cut (``beat_cut``).
+* The decompressor, told that the section it is reading is cut, withdraws
+  its header if the expander has not taken it, or pulses ``header_cut`` if
+  it has; it clears the window and the three record stages and reads and
+  drops the section's beats up to the abort, which it counts in
+  ``RESET_COUNT`` as before. A cut section whose header is at the read side
+  is dropped unparsed.
+* The expander takes the cut section to be the newest one handed over: in
+  the preparation stage if that holds a section, otherwise in the walk or in
+  the write that the walk left pending (a section is loaded only with the
+  write register empty). It clears that stage, drops the pending write and
+  blocks take-up and counting in the same cycle. A slot that the section had
+  taken stays filling.
+
+The block sees the cut 9 to 22 ns after the pin falls in the directed runs
+(30 ns in the specification), unless the cut section is still behind the
+beats of a section that waits.
+
+Slot rule
+~~~~~~~~~
+
+Take-up no longer takes the slot that the array reads. After the first switch
+that slot is the reading slot, which is never free, so nothing changes. Before
+it the array reads slot 0, which is then left alone: a section takes slot 1
+or waits for the switch. No filling slot is then ever the slot that the array
+reads, so a write either goes to a slot that the array does not read or is
+suppressed at its switch, and the write hold (a pending write waiting while
+the array read the same macro pair of its slot) can never act. It is removed
+with the expander's read inputs. Sections for a second symbol sent before the
+first switch now wait for it, holding the stream; the regenerated cases send
+them later.
+
+Cost
+~~~~
+
+At four columns synthesis gives 29,466 cells and 6,969 registers, against
+29,291 and 6,966 before: the look-ahead register, the decompressor's
+``section_header`` and ``header_cut``, and about 170 cells of logic. The
+look-ahead's path from the core registers reaches 550 ps of the 709 ps
+period in synthesis's timing without wires, and its path from the crossing's
+storage lies within the crossings' 709 ps bound.

@@ -59,3 +59,7 @@ date,commit,run,stage,clk_core_wns_ps,clk_core_tns_ps,hold_wns_ps,overflow,drc,c
 2026-12-27,1a5685e (working tree),bfw_n4 N6: strangers moved out after global placement,detailed placement,10.1,0,,,,,,4 moved and 2 back at legalization; placed slack 22.4 to 10.1 ps; dropped
 2026-12-27,94faa40,CI rehearsal (clean clone empty home),CI,,,,,,,,make ci passed in 39.3 minutes (aim about 30): the derivative's chain 21 minutes beside the block's chain with release 2.1's part; the last 4 minutes overlapped the start of a clean make signoff
 2026-12-27,bc03a44,make signoff (clean checkout): releases 2.0 and 2.1 and the derivative,routed and signed-off checks,,,,,,,,exit 0 in 142 minutes with every layout from scratch; release 2.0 SIGNOFF PASS (30) and 2.1 SIGNOFF PASS (31) with layouts byte for byte (aabf989a3c14 and a00d5489da3f); bfw_n4 SIGNOFF OPEN (29 passed with 15 of 15 faults; record pending) on a layout byte for byte the first pass's (fde134c63fa2); own checks of all three passed
+2026-12-27,ec9d4a6,bfw_n4 through the repair copy with no patch yet,routed,,,,,,,,make n4_gds from build/repair/src rebuilt the first pass's layout byte for byte (final DEF fde134c63fa2 GDS f4da87e8bbfb) in 6 minutes on a new machine
+2026-12-27,c744ded,bfw_n4 port repair synthesis,synthesis,,,,,,29466,,6969 registers (first pass 29291 and 6966); the look-ahead and cut handling about 175 cells
+2026-12-27,3e2c5f7,bfw_n4 port repair first whole run,routed and signed-off checks,14.2,0,2.13,1,0,33727,5510.7,SIGNOFF FAIL: faults 11 of 15 (floorplan known exceptions and a fault naming a first-pass buffer were stale); mutants 28 of 30 and 16 of 20 in control with four look-ahead survivors; record open
+2026-12-27,de6b643,bfw_n4 port repair whole run (make n4_signoff),routed and signed-off checks,14.2,0,2.13,1,0,33727,5510.7,SIGNOFF OPEN (29 passed with faults 15 of 15; record pending until release); mutants 28 of 30 and 19 of 20 in control after the look-ahead sweeps; coupling x2 +12.6 ps; SRAM leads 103.1 to 125.5 ps SS and 51.2 to 71.8 ps FF; IR 1.07%; 79.3 mW; SLVT 4.0%; own checks 0 of 10 failed; final DEF 1a93a72428a2
