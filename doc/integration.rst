@@ -407,7 +407,7 @@ block coordinates, so in MX they mirror with the block.
      - 37.328 + 49.152i, i = 0 to 5
      - 36.864 + 49.152j, j = 0 to 3
 
-.. list-table:: Power and drop of one instance
+.. list-table:: Power and drop of one instance, release 1.2's sign-off
    :header-rows: 1
 
    * - figure
@@ -417,9 +417,13 @@ block coordinates, so in MX they mirror with the block.
    * - static IR drop, worst rail
      - 15.4 mV, 2.19% of 0.7 V (limit 3%, 21 mV)
 
-Eight instances draw about 1.24 W on the workload. The drop peaks in the
-central channel at x = 183 to 187 um, where the rails under the W1 to W2
-bus crossing are fed from M5 straps 29.4 um apart. The switching activity
+Release 2.1's recorded sign-off run gives 154.9 mW and a static drop of
+1.04% on its worst rail, on release 2.0's grid.
+
+Eight instances draw about 1.24 W on the workload. In release 1.2 the drop
+peaked in the central channel at x = 183 to 187 um, where the rails under
+the W1 to W2 bus crossing were fed from M5 straps 29.4 um apart; release
+2.0 moved that strap pair to the crossing's middle. The switching activity
 comes from a simulation without cell delays, so glitch power is left out.
 
 The specification gives this block 3% of the supply on each rail

@@ -216,6 +216,16 @@ reserved tracks, track use, the SRAM window, spare cells, and the
 reserved-track timing at +12.6 ps with the coupling counted twice)
 (``runs/signoff-excerpt-n4.txt``).
 
+Continuous integration
+----------------------
+
+The derivative's chain of ``make ci`` now also runs the repaired model's
+tests and the eight-column bench of the repaired RTL. From a clean clone of
+commit 36bec90 with an empty home folder, ``.ci/run`` passed in 27.3
+minutes; the derivative's layout came out byte for byte as above, and
+releases 2.0 and 2.1 byte for byte as recorded (final DEF aabf989a3c14 and
+a00d5489da3f).
+
 What was not done
 -----------------
 
