@@ -154,7 +154,7 @@ the flow unchanged. The routed netlist was proved equal to the repaired RTL
      - 4.0%
    * - line and branch coverage
      - 100%, 98.7%
-     - 99.8%, 98.4%
+     - 100%, 98.7% (final run)
 
 Sign-off and own checks of the derivative
 -----------------------------------------
@@ -225,6 +225,20 @@ commit 36bec90 with an empty home folder, ``.ci/run`` passed in 27.3
 minutes; the derivative's layout came out byte for byte as above, and
 releases 2.0 and 2.1 byte for byte as recorded (final DEF aabf989a3c14 and
 a00d5489da3f).
+
+Releases and derivative from a clean checkout
+---------------------------------------------
+
+In a clean clone of commit 517eae6 with an empty build folder, ``make
+signoff`` ended with exit 0 after 112 minutes. It rebuilt release 2.0's
+layout (final DEF aabf989a3c14, GDS b2e92cad05b6) and release 2.1's ECO on
+it (a00d5489da3f, 1c722c884819) byte for byte as recorded, with SIGNOFF PASS
+for both (30 and 31 checks); their reserved-track timing, own checks,
+hand-off LEFs against release 1.3's pin table and release 2.1's property
+check with its nine planted faults passed. The derivative's layout came out
+byte for byte as above (1a93a72428a2, aa3b53a313c4), its whole sign-off
+ended SIGNOFF OPEN with 29 checks passed (faults 15 of 15) and ``record``
+open as listed, and its own checks failed 0 of 10.
 
 What was not done
 -----------------

@@ -64,3 +64,4 @@ date,commit,run,stage,clk_core_wns_ps,clk_core_tns_ps,hold_wns_ps,overflow,drc,c
 2026-12-27,3e2c5f7,bfw_n4 port repair first whole run,routed and signed-off checks,14.2,0,2.13,1,0,33727,5510.7,SIGNOFF FAIL: faults 11 of 15 (floorplan known exceptions and a fault naming a first-pass buffer were stale); mutants 28 of 30 and 16 of 20 in control with four look-ahead survivors; record open
 2026-12-27,de6b643,bfw_n4 port repair whole run (make n4_signoff),routed and signed-off checks,14.2,0,2.13,1,0,33727,5510.7,SIGNOFF OPEN (29 passed with faults 15 of 15; record pending until release); mutants 28 of 30 and 19 of 20 in control after the look-ahead sweeps; coupling x2 +12.6 ps; SRAM leads 103.1 to 125.5 ps SS and 51.2 to 71.8 ps FF; IR 1.07%; 79.3 mW; SLVT 4.0%; own checks 0 of 10 failed; final DEF 1a93a72428a2
 2026-12-27,36bec90,CI rehearsal (clean clone empty home),CI,,,,,,,,make ci passed in 27.3 minutes: the derivative's chain (repaired model tests and eight-column bench; n4 cases; source checks; layout byte for byte 1a93a72428a2 / aa3b53a313c4) beside the block's chain (releases 2.0 and 2.1 byte for byte aabf989a3c14 and a00d5489da3f)
+2026-12-27,517eae6,make signoff (clean checkout): releases 2.0 and 2.1 and the repaired derivative,routed and signed-off checks,,,,,,,,exit 0 in 112 minutes with every layout from scratch; release 2.0 SIGNOFF PASS (30) and 2.1 SIGNOFF PASS (31) with layouts byte for byte (aabf989a3c14 and a00d5489da3f); bfw_n4 SIGNOFF OPEN (29 passed with 15 of 15 faults; record pending) on a layout byte for byte 1a93a72428a2; own checks of all three passed
