@@ -22,9 +22,11 @@ $(EQUIV_DIR)/6_detailed_place.v: $(LAYOUT_DIR)/6_detailed_place.odb tools/equiv_
 # against that synthesis. In a copy of the ECO's netlist the spare
 # flip-flops that hold the flags take their registers' names, after the
 # ECO's own record; without them the second proof found no relation.
+# Its prerequisites stand in eco/status.mk, which the
+# Makefile no longer includes; it ran at commit 1f5b49d.
 .PHONY: status_equiv
 status_equiv: EQUIV_DIR = $(STATUS_DIR)/equiv
-status_equiv: status_synth status_flags ## prove the STATUS flag ECO's netlist equal to the patched RTL
+status_equiv: status_synth status_flags # prove the STATUS flag ECO's netlist equal to the patched RTL
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(STATUS_DIR)/synth/bfw.v EQUIV_DIR=$(STATUS_DIR)/equiv_synth \
 	    SYNTH_DIR=$(STATUS_DIR)/synth RTL_FILES="$(STATUS_RTL_FILES)"
 	python3 scripts/rename_registers.py $(STATUS_LAYOUT_DIR)/flag_registers.txt $(STATUS_LAYOUT_DIR)/final.v \
