@@ -11,14 +11,15 @@ SDC_SHIFT := constraints/bfw_shift.sdc
 # One thread count for every run, so that results repeat exactly
 THREADS ?= 8
 
-# RTL from the design description, or every file in rtl/ before it exists
-ifeq ($(origin RTL_FILES),undefined)
-ifneq ($(wildcard design.json),)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The design description's files, the base of the patch chain: rtl/ with the
+# event flags' patches in eco/ (build/status/src) and the port repair's in
+# repair/ on top (build/repair/src). The block is built from the last copy.
+SOURCE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))')
-else
-RTL_FILES := $(sort $(wildcard rtl/*.sv))
-endif
+REPAIR_DIR ?= $(BUILD)/repair
+REPAIR_SRC := $(REPAIR_DIR)/src
+ifeq ($(origin RTL_FILES),undefined)
+RTL_FILES := $(addprefix $(REPAIR_SRC)/,$(SOURCE_FILES))
 endif
 
 export BUILD PLATFORM_DIR NETLIST SDC_FUNC SDC_SHIFT THREADS
@@ -34,7 +35,6 @@ include scripts/pictures.mk
 include scripts/power.mk
 include scripts/paths.mk
 include scripts/status.mk
-include scripts/status_cases.mk
 include scripts/repair.mk
 include scripts/n4_function.mk
 include scripts/formal.mk
@@ -55,7 +55,7 @@ platform: ## M1 to M7 technology, tracks, RC, Liberty and layer map in build/pla
 	    python3 scripts/make_platform.py --kit $(KIT) --out $(PLATFORM_DIR)
 
 # synthesis
-synth: platform ## gate netlist at the slow corner in build/synth
+synth: platform repair_sources ## gate netlist of the repaired copy at the slow corner in build/synth
 	scripts/stage.sh $(SYNTH_DIR)/synth.stamp $(PLATFORM_DIR)/platform.stamp tools/synth.tcl $(SDC_FUNC) $(RTL_FILES) -- \
 	    $(SYNTH_RUN)
 
@@ -65,11 +65,11 @@ floorplan: synth
 # reference model and generated cases
 .PHONY: model cases bench function early layout_checks equiv_routed ci ci_block
 
-model: ## reference model's unit tests
+model: ## unit tests of the base model in model/ (the repaired model's are repair_cases)
 	python3 -m unittest discover -s model
 
 # The four-column cases in tests/cases/n4 come from the patched model and have a target of their own.
-cases: ## regenerate the eight-column bench cases and fail if a committed one differs
+cases: ## regenerate the base model's eight-column cases and fail if one in tests/cases differs
 	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
 	python3 model/gen_cases.py --out $(BUILD)/cases
 	@names=$$(cd $(BUILD)/cases && ls *.case; cd $(CURDIR)/tests/cases && ls *.case); \
@@ -81,7 +81,7 @@ cases: ## regenerate the eight-column bench cases and fail if a committed one di
 	test $$status -eq 0 && echo "cases: $$(echo "$$names" | sort -u | wc -l) cases as committed"; \
 	exit $$status
 
-bench: ## every bench run in both simulators
+bench: ## every bench run of the base sources in rtl/ and tests/cases, in both simulators (the block's are repair_bench)
 	BENCH_BUILD=$(abspath $(BUILD))/bench BENCH_SIM="$(SIM)" tb/run_bench.sh
 
 # sign-off groups that need only the sources; the configuration names the
@@ -104,12 +104,12 @@ layout_checks: gds ## sign-off's layout and timing checks on the routed design
 equiv_routed: gds ## prove the routed netlist equal to the RTL
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/final.v
 
-ci_block: model cases function gds early check_floorplan check_spares equiv_routed sram_clocks layout_checks status_ci ## the eight-column block's part of CI
+ci_block: model cases repair_cases repair_bench function gds early check_floorplan check_spares equiv_routed sram_clocks layout_checks ## the eight-column block's part of CI
 
 # The block's and the derivative's chains run side by side, each in its own
 # build folders and at its own thread count, once the shared platform and
-# patched sources stand.
-ci: platform status_sources repair_sources ## what continuous integration runs
+# repaired sources stand.
+ci: platform repair_sources ## what continuous integration runs
 	status=0; \
 	$(MAKE) --no-print-directory ci_block > $(BUILD)/ci_block.log 2>&1 & block=$$!; \
 	$(MAKE) --no-print-directory n4_ci > $(BUILD)/ci_n4.log 2>&1 & derivative=$$!; \
@@ -126,8 +126,8 @@ bumps: finish ## regenerate signoff/bumps.toml from the final DEF
 # sign-off's timing of a copy with grounded wires on every reserved M7 track, and
 # the own check of setup with those wires switching against the block
 SIGNOFF_CONFIG ?= signoff/bfw.toml
-# Release 2.0's target: no worse than release 1.3's +7.4 ps with the coupling counted twice
-RESERVED_MIN_SETUP ?= 7.4
+# Release 2.2's target, release 2.1's: setup at SS at least +10 ps with the coupling counted twice
+RESERVED_MIN_SETUP ?= 10.0
 RESERVED_DIR ?= $(BUILD)/reserved
 RESERVED_OUT ?= $(BUILD)/signoff_reserved
 
@@ -144,10 +144,9 @@ reserved_timing_run:
 
 # whole sign-off, outside CI
 .PHONY: signoff bumps reserved_timing reserved_timing_run
-signoff: gds handoff ## both releases' layouts and the derivative's, hand-off views, sign-off, reserved-track timing and own checks
+signoff: gds handoff ## the block's layout and the derivative's, hand-off views, sign-off, reserved-track timing, own checks and the property check
 	status=0; \
 	signoff run signoff/bfw.toml || status=1; \
-	$(MAKE) reserved_timing own_checks handoff_pins || status=1; \
-	$(MAKE) status_signoff || status=1; \
+	$(MAKE) reserved_timing own_checks handoff_pins status_formal status_formal_faults || status=1; \
 	$(MAKE) n4_signoff || status=1; \
 	exit $$status

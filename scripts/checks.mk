@@ -12,7 +12,10 @@ LAYOUT_DEF := $(firstword $(wildcard $(LAYOUT_DIR)/final.def) $(LAYOUT_DIR)/6_de
 SCAN_INPUT ?= $(LAYOUT_DEF)
 SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
 XCHECK_RTL ?= $(RTL_FILES)
-XCHECK_BENCH ?= scripts/xcheck.sv
+# The block's four-state bench is scripts/xcheck.sv with the STATUS event flags
+# among the outputs held known; another bench may be named instead
+XCHECK_BENCH ?=
+XCHECK_FLAGS_BENCH = $(OWN_CHECKS)/xcheck_flags.sv
 CELLS_INPUT ?= $(LAYOUT_DEF)
 GDS_INPUT ?= $(LAYOUT_DIR)/final.gds
 TRACK_INPUT ?= $(LAYOUT_DEF)
@@ -24,7 +27,15 @@ scan_shift: ## shift a pattern through every scan chain of SCAN_INPUT (DEF or ne
 	    scripts/scan_shift.sh $(SCAN_INPUT) $(SCAN_CHAINS)
 
 xcheck: ## no control output unknown after reset, four-state RTL run
-	SIM="$(SIM)" OUT=$(OWN_CHECKS)/xcheck XCHECK_BENCH=$(XCHECK_BENCH) scripts/xcheck.sh $(XCHECK_RTL)
+ifeq ($(strip $(XCHECK_BENCH)),)
+	mkdir -p $(OWN_CHECKS)
+	sed -e 's/\^dut.u_regs.config_ant_mute}/^dut.u_regs.config_ant_mute, ^dut.u_regs.status_flags}/' \
+	    -e 's/"ANT_MUTE"}/"ANT_MUTE", "FLAGS"}/' -e 's/localparam int OUTPUTS = 7;/localparam int OUTPUTS = 8;/' \
+	    scripts/xcheck.sv > $(XCHECK_FLAGS_BENCH)
+	test $$(grep -c 'status_flags\|"FLAGS"\|OUTPUTS = 8' $(XCHECK_FLAGS_BENCH)) -eq 3
+endif
+	SIM="$(SIM)" OUT=$(OWN_CHECKS)/xcheck XCHECK_BENCH=$(or $(strip $(XCHECK_BENCH)),$(XCHECK_FLAGS_BENCH)) \
+	    scripts/xcheck.sh $(XCHECK_RTL)
 
 check_cells: ## SLVT share of the standard cells in CELLS_INPUT
 	$(PYTHON) scripts/check_cells.py $(CELLS_INPUT)

@@ -1,8 +1,7 @@
-# Property check of the STATUS event flags on the patched register block, outside CI
+# Property check of the STATUS event flags on the block's register block (the repaired copy), outside CI
 
-STATUS_DIR ?= $(BUILD)/status
-FORMAL_DIR = $(STATUS_DIR)/formal
-FORMAL_RTL = $(STATUS_DIR)/src/rtl
+FORMAL_DIR = $(BUILD)/formal
+FORMAL_RTL = $(REPAIR_SRC)/rtl
 FORMAL_SBY := formal/status_flags.sby
 SBY ?= sby
 
@@ -22,7 +21,7 @@ formal_run = rm -rf $(2) $(2).csv; \
         | awk -F, 'NR > 1 { name = $$5; sub(/^status_flags_check\./, "", name); gsub(/\\/, "", name); \
                             print name, $$8, $$1 }' | sort > $(2).csv
 
-status_formal: status_sources ## prove the STATUS event flag properties on the patched register block
+status_formal: repair_sources ## prove the STATUS event flag properties on the block's register block
 	@mkdir -p $(FORMAL_DIR)
 	@$(call formal_run,$(FORMAL_RTL)/bfw_regs.sv,$(FORMAL_DIR)/proof); \
 	awk '{ printf "status_formal: %-7s %-40s %s s\n", $$2, $$1, $$3 }' $(FORMAL_DIR)/proof.csv; \
@@ -89,7 +88,7 @@ define formal_fault
 
 endef
 
-status_formal_faults: status_sources ## each planted fault of the event flags fails its properties, and every property fails once
+status_formal_faults: repair_sources ## each planted fault of the event flags fails its properties, and every property fails once
 	@mkdir -p $(FORMAL_DIR)/faults
 	$(foreach fault,$(FORMAL_FAULTS),$(call formal_fault,$(fault)))
 	@cat $(foreach fault,$(FORMAL_FAULTS),$(FORMAL_DIR)/faults/$(fault)/run.csv) > $(FORMAL_DIR)/faults/all.csv; \

@@ -41,7 +41,7 @@ n4_equiv_routed: n4_gds ## prove the derivative's routed netlist equal to its RT
 	$(N4_MAKE) equiv EQUIV_NETLIST=$(N4_LAYOUT_DIR)/final.v EQUIV_DIR=$(N4_DIR)/equiv
 
 # What continuous integration runs of the derivative, beside the block's chain
-n4_ci: repair_cases repair_bench n4_cases n4_function n4_gds n4_early n4_check_floorplan n4_equiv_routed n4_layout_checks ## the derivative's part of CI, with the repaired sources' model tests and eight-column bench
+n4_ci: n4_cases n4_function n4_gds n4_early n4_check_floorplan n4_equiv_routed n4_layout_checks ## the derivative's part of CI
 
 # Every check of the derivative's configuration, both modes, and its own checks
 n4_signoff: n4_gds ## sign-off of the derivative and its own checks

@@ -7,37 +7,13 @@ PYTHON ?= python3
 PICTURES ?= $(BUILD)/pictures
 PLATFORM_LEFS = $(wildcard $(PLATFORM_DIR)/lef/*.lef)
 
-.PHONY: unit_picture status_pictures congestion_picture path_excerpts drc_seeds drc_windows
+.PHONY: unit_picture congestion_picture path_excerpts drc_seeds drc_windows
 
 # The routed design once it exists, the placed one before
 UNIT_DEF ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.def) $(LAYOUT_DIR)/6_detailed_place.def)
 
 unit_picture: ## standard cells coloured by unit, macros outlined, in PICTURES/placement_units.png
 	$(PYTHON) scripts/unit_picture.py $(UNIT_DEF) --lef $(PLATFORM_LEFS) --out $(PICTURES)/placement_units.png
-
-# Release 2.1's layout, with the spare cells that its ECO connected in red. The routed
-# picture is cut to 720 pixels and 64 colours, which leaves about a tenth of its size.
-OPENROAD ?= openroad
-STATUS_PICTURES ?= $(PICTURES)/status
-STATUS_DEF ?= $(STATUS_LAYOUT_DIR)/final.def
-STATUS_SPARES ?= $(STATUS_LAYOUT_DIR)/used_spares.txt
-# zoom window of the register block and the used spare groups in um: x1 y1 x2 y2
-STATUS_WEST ?= 0 0 45 80
-STATUS_MARK = --mark $(STATUS_SPARES) --mark-label "spare cells used by release 2.1"
-
-status_pictures: ## release 2.1's routed layout, and its placement with the used spares in red, whole and west, in PICTURES/status
-	@test -f $(STATUS_DEF) -a -f $(STATUS_SPARES) \
-	    || { echo "status_pictures: no $(STATUS_DEF) or $(STATUS_SPARES), run make status_flags first"; exit 1; }
-	mkdir -p $(STATUS_PICTURES)
-	$(PYTHON) scripts/unit_picture.py $(STATUS_DEF) --lef $(PLATFORM_LEFS) $(STATUS_MARK) \
-	    --title "bfw release 2.1 units, $(notdir $(STATUS_DEF))" --out $(STATUS_PICTURES)/placement_units.png
-	$(PYTHON) scripts/unit_picture.py $(STATUS_DEF) --lef $(PLATFORM_LEFS) $(STATUS_MARK) --window $(STATUS_WEST) \
-	    --title "bfw release 2.1, x $(word 1,$(STATUS_WEST)) to $(word 3,$(STATUS_WEST)) um, y $(word 2,$(STATUS_WEST)) to $(word 4,$(STATUS_WEST)) um" \
-	    --out $(STATUS_PICTURES)/spares_west.png
-	DEF=$(STATUS_DEF) PICTURE=$(STATUS_PICTURES)/layout.png PLATFORM_DIR=$(PLATFORM_DIR) WIDTH=1200 QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) -exit -no_init scripts/save_picture.tcl > $(STATUS_PICTURES)/layout.log 2>&1 \
-	    || { tail -20 $(STATUS_PICTURES)/layout.log; exit 1; }
-	convert $(STATUS_PICTURES)/layout.png -resize 720x -colors 64 $(STATUS_PICTURES)/layout.png
 
 # zoom window of the central channel in um: x1 y1 x2 y2
 CHANNEL ?= 150 75 210 120

@@ -1,16 +1,13 @@
-# The port repair: release 2.1's sources with the two port defects mended (rst_fh_n cut
-# sections, writes before the first slot switch). The derivative builds from this copy; the
-# eight-column layouts of releases 2.0 and 2.1 keep their own sources.
+# The port repair's patches in repair/ on the event flags' copy: the sources that the block
+# and the derivative are built from, with the bench cases regenerated from the repaired model
 
-REPAIR_DIR ?= $(BUILD)/repair
-REPAIR_SRC := $(REPAIR_DIR)/src
 REPAIR_PATCHES := $(sort $(wildcard repair/*.patch))
-REPAIR_RTL_FILES := $(addprefix $(REPAIR_SRC)/,$(RTL_FILES))
+REPAIR_RTL_FILES := $(addprefix $(REPAIR_SRC)/,$(SOURCE_FILES))
 
 .PHONY: repair_sources repair_cases repair_bench
 
-# release 2.1's patched copy, the repair's patches on it, and the eight-column cases regenerated
-repair_sources: status_sources ## copy of release 2.1's sources with the patches in repair/, cases regenerated
+# the event flags' copy, the repair's patches on it, and the eight-column cases regenerated
+repair_sources: status_sources ## the block's sources: the event flags' copy with the patches in repair/, cases regenerated
 	@scripts/stage.sh $(REPAIR_SRC).stamp $(STATUS_SRC).stamp scripts/status_design.py $(REPAIR_PATCHES) -- \
 	    sh -c 'rm -rf $(REPAIR_SRC) && mkdir -p $(REPAIR_SRC)/tests/cases && \
 	        cp -r $(STATUS_SRC)/rtl $(STATUS_SRC)/model $(REPAIR_SRC)/ && cp design.json $(REPAIR_SRC)/ && \
@@ -22,6 +19,13 @@ repair_sources: status_sources ## copy of release 2.1's sources with the patches
 repair_cases: repair_sources ## the repaired model's unit tests
 	cd $(REPAIR_SRC) && python3 -m unittest discover -s model
 
-repair_bench: repair_sources ## every eight-column bench run on the repaired RTL and its cases
+repair_bench: repair_sources ## every eight-column bench run on the block's sources and cases, in both simulators
 	cd $(REPAIR_SRC) && mkdir -p tb && cp -r $(CURDIR)/tb/. tb/ && \
 	    BENCH_BUILD=$(abspath $(REPAIR_DIR))/bench BENCH_SIM="$(SIM)" tb/run_bench.sh
+
+# The block's cases on release 2.1's RTL (the event flags' copy, without the repair), outside CI.
+# The run record lists the runs that fail there; the bench stops a run at its tenth error.
+.PHONY: repair_bench_release21
+repair_bench_release21: repair_sources ## the block's eight-column cases on release 2.1's RTL, in both simulators
+	BENCH_BUILD=$(abspath $(REPAIR_DIR))/bench_release21 BENCH_SIM="$(SIM)" BENCH_RTL="$(STATUS_RTL_FILES)" \
+	    BENCH_CASES=$(REPAIR_SRC)/tests/cases tb/run_bench.sh
