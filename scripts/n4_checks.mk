@@ -15,14 +15,10 @@ N4_OWN_CHECKS := n4_route_overflow n4_check_floorplan n4_scan_shift n4_xcheck n4
 
 .PHONY: $(N4_OWN_CHECKS) n4_own_checks
 
-# Two bundle registers of the apply control feed every pair's read address,
-# and the placer keeps them in the first pair's channel, which opens on the
-# west units, although that channel's fence is closed to them during global
-# placement (the first pass kept five layer registers there instead). They
-# stand as known exceptions until the derivative's closure
-# (runs/port-repair.rst); the check fails on any other stranger and on any
-# of these that leaves.
-N4_FLOORPLAN_KNOWN := u_bfw.u_apply.bundle[2]$$_SDFFE_PP0P_ u_bfw.u_apply.bundle[3]$$_SDFFE_PP0P_
+# The pair channels' fences hold other units' registers out; the check fails on
+# any stranger. Known exceptions, if a layout has any, are listed here and the
+# check fails when one of them leaves; the derivative's layout has none.
+N4_FLOORPLAN_KNOWN :=
 
 n4_check_floorplan: ## the derivative's placed layout (or N4_FLOORPLAN_DEF) held to its floorplan and scan targets
 	DEF=$(N4_FLOORPLAN_DEF) FLOORPLAN_KNOWN='$(N4_FLOORPLAN_KNOWN)' $(N4_MAKE) check_floorplan
