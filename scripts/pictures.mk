@@ -15,6 +15,22 @@ UNIT_DEF ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.def) $(LAYOUT_DIR)/6_deta
 unit_picture: ## standard cells coloured by unit, macros outlined, in PICTURES/placement_units.png
 	$(PYTHON) scripts/unit_picture.py $(UNIT_DEF) --lef $(PLATFORM_LEFS) --out $(PICTURES)/placement_units.png
 
+# The block's routed layout, cut to 720 pixels and 64 colours, which leaves
+# about a tenth of its size, and its placement by unit with the spare groups
+# in black; doc/layout.png and doc/placement_units.png are these
+OPENROAD ?= openroad
+
+.PHONY: block_pictures
+block_pictures: ## the block's routed layout and its placement by unit, in PICTURES
+	@test -f $(LAYOUT_DIR)/final.def || { echo "block_pictures: no $(LAYOUT_DIR)/final.def, run make gds first"; exit 1; }
+	mkdir -p $(PICTURES)
+	$(PYTHON) scripts/unit_picture.py $(LAYOUT_DIR)/final.def --lef $(PLATFORM_LEFS) \
+	    --title "bfw release 2.2 units, $(notdir $(LAYOUT_DIR))/final.def" --out $(PICTURES)/placement_units.png
+	DEF=$(LAYOUT_DIR)/final.def PICTURE=$(PICTURES)/layout.png PLATFORM_DIR=$(PLATFORM_DIR) WIDTH=1200 \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init scripts/save_picture.tcl > $(PICTURES)/layout.log 2>&1 \
+	    || { tail -20 $(PICTURES)/layout.log; exit 1; }
+	convert $(PICTURES)/layout.png -resize 720x -colors 64 $(PICTURES)/layout.png
+
 # zoom window of the central channel in um: x1 y1 x2 y2
 CHANNEL ?= 150 75 210 120
 CONGESTION_DIR ?= $(PICTURES)/congestion
