@@ -2478,9 +2478,13 @@ abort then sit in the crossing until a slot frees.
   blocks take-up and counting in the same cycle. A slot that the section had
   taken stays filling.
 
-The block sees the cut 9 to 22 ns after the pin falls in the directed runs
-(30 ns in the specification), unless the cut section is still behind the
-beats of a section that waits.
+The block sees the cut 9 to 22 ns after the pin falls in the directed runs.
+The look-ahead reports an abort only when it is the first section end among
+the stored words, so where beats of earlier sections are still ahead of the
+cut section, the block sees the cut once the decompressor has read them,
+which is before the last write of the section ahead of it. The interface
+specification (Resets) bounds it so: within 30 ns of the pin's fall, or of
+the last write of the section ahead if that comes later.
 
 Slot rule
 ~~~~~~~~~
