@@ -2,20 +2,20 @@ name,figure,value
 bfw,bench_latency_cycles,17
 bfw,bench_res_cycles,78520
 bfw,bench_res_out,9815
-bfw,cell_area_um2,9551.81
+bfw,cell_area_um2,9628.89
 bfw,core_area_um2,58081.1
 bfw,die_area_um2,58081.1
-bfw,excepted_endpoints,674
+bfw,excepted_endpoints,678
 bfw,exceptions,23
-bfw,hold_slack_ns,0.000962
+bfw,hold_slack_ns,0.001869
 bfw,max_delays_ns,13.269
 bfw,period_ns,0.709
-bfw,power_mw,154.886
+bfw,power_mw,155.963
 bfw,re_rate_msps,176.305
-bfw,setup_slack_ns,0.014339
-bfw,synth_cells,51948
-bfw,timed_endpoints,51483
-bfw,wire_length_um,595402
+bfw,setup_slack_ns,0.0157
+bfw,synth_cells,52421
+bfw,timed_endpoints,51511
+bfw,wire_length_um,614655
 bfw-mute,bench_latency_cycles,17
 bfw-mute,bench_res_cycles,78520
 bfw-mute,bench_res_out,9815
