@@ -142,11 +142,32 @@ reserved_timing_run:
 	    --routed $(LAYOUT_DIR)/final.def --filled $(RESERVED_DIR)/filled_nets.def --out $(RESERVED_DIR)/coupling \
 	    --factor $(or $(MILLER_FACTOR),2) --min-setup $(RESERVED_MIN_SETUP)
 
+# The crossing's abort look-ahead on the same coupled timing: the worst setup
+# at SS into its register and through it, held to the same floor
+LOOKAHEAD ?= u_ingress.u_fifo.abort_ahead*
+LOOKAHEAD_DIR ?= $(RESERVED_DIR)/lookahead
+
+lookahead_timing: ## setup at SS into and from the abort look-ahead, with the reserved-track coupling as reserved_timing counts it
+	@test -f $(RESERVED_DIR)/coupling/filled_x$(or $(MILLER_FACTOR),2).spef \
+	    || { echo "lookahead_timing: FAIL, no coupled extraction, run make reserved_timing first"; exit 1; }
+	mkdir -p $(LOOKAHEAD_DIR)
+	rm -f $(LOOKAHEAD_DIR)/slack.txt
+	PLATFORM_DIR=$(PLATFORM_DIR) SDC_FUNC=$(SDC_FUNC) DEF=$(RESERVED_DIR)/filled_nets.def \
+	    SPEF=$(RESERVED_DIR)/coupling/filled_x$(or $(MILLER_FACTOR),2).spef LOOKAHEAD='$(LOOKAHEAD)' \
+	    RESULT=$(LOOKAHEAD_DIR)/slack.txt REPORT=$(LOOKAHEAD_DIR)/paths.rpt \
+	    $(PNR) scripts/lookahead_slack.tcl > $(LOOKAHEAD_DIR)/slack.log 2>&1 \
+	    || { tail -5 $(LOOKAHEAD_DIR)/slack.log; echo "lookahead_timing: FAIL, the timing run stopped"; exit 1; }
+	@test $$(wc -l < $(LOOKAHEAD_DIR)/slack.txt) -eq 2 || { echo "lookahead_timing: FAIL, no slack into and from the register"; exit 1; }
+	@awk -v floor=$(RESERVED_MIN_SETUP) '{ printf "lookahead_timing: %-4s %4d paths, worst %+.1f ps at %s\n", $$1, $$2, $$3, $$4; \
+	        if ($$3 < floor) failed = 1 } \
+	    END { if (failed) { printf "lookahead_timing: FAIL, under %+.1f ps\n", floor; exit 1 } \
+	          printf "lookahead_timing: PASS, at least %+.1f ps\n", floor }' $(LOOKAHEAD_DIR)/slack.txt
+
 # whole sign-off, outside CI
-.PHONY: signoff bumps reserved_timing reserved_timing_run
+.PHONY: signoff bumps reserved_timing reserved_timing_run lookahead_timing
 signoff: gds handoff ## the block's layout and the derivative's, hand-off views, sign-off, reserved-track timing, own checks and the property check
 	status=0; \
 	signoff run signoff/bfw.toml || status=1; \
-	$(MAKE) reserved_timing own_checks handoff_pins status_formal status_formal_faults || status=1; \
+	$(MAKE) reserved_timing lookahead_timing own_checks handoff_pins status_formal status_formal_faults || status=1; \
 	$(MAKE) n4_signoff || status=1; \
 	exit $$status
