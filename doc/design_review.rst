@@ -825,8 +825,9 @@ Port defects of release 2.1
 
 Two defects of release 2.1's function at the ports were filed after its
 sign-off, each with its input, what came out and the cause. They stand here
-with the repair and the runs that cover it. Release 2.1's layout keeps both;
-the RTL after it and ``bfw_n4`` carry the repair (plan, Port repair).
+with the repair and the runs that cover it. Release 2.2 of the block and
+``bfw_n4`` carry the repair (plan, Port repair); release 2.1 keeps both
+(integration notes, Release 2.1).
 
 .. list-table::
    :header-rows: 1

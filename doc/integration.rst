@@ -11,8 +11,62 @@ interface specification.
 
 The figures below are from sign-off's recorded run of release 1.2 (commit
 b57ef8e) and from the hand-off views of the same layout. A figure from
-another run names that run. Releases 1.3, 2.0 and 2.1 change only what the
-next three sections describe.
+another run names that run. Releases 1.3 to 2.2 change only what the next
+four sections describe.
+
+
+Release 2.2: port repair
+------------------------
+
+Release 2.2 is release 2.1's function with its two defects at the ports
+mended (interface specification, Symbol slots and Resets; plan, Port
+repair). A section cut by ``rst_fh_n`` is dropped wherever it stands: it
+makes no further write, takes no slot that it has not taken and holds
+nothing back, and ``RESET_COUNT`` counts it once. Before the first slot
+switch after ``rst_core_n`` no section takes slot 0, which the array reads,
+so sections for a second symbol sent before that switch wait for it and hold
+the stream. ``ID`` reads 0xBF70_0408 for ``N_ANT`` = 8 (0xBF70_0404 in
+``bfw_n4``), which tells software that the repair is present. Nothing else
+at the ports changes.
+
+Release 2.2 is a new layout, made by release 2.0's flow from the repaired
+sources on release 2.0's outline, macro places, reserved M7 tracks, power
+grid and spare groups. Its hand-off LEF matches release 1.3's pin table in
+size, pins, pin shapes and pin order (``make handoff_pins``), so a top
+built against release 2.1's LEF takes release 2.2's unchanged. Every cell
+is placed anew, so the Liberty models (the same arcs, with the new port
+timing), the GDS, the netlists and the SPEF are new throughout. The four
+``STATUS`` flag registers are flip-flops of their own on the ``clk_core``
+chains, the chains are as in the table under Scan below, and all 1,211
+spare cells, 131 flip-flops among them, are unused.
+
+.. list-table:: Release 2.2 beside release 2.1 (sign-off's recorded runs)
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+     - release 2.2
+   * - power on the workload
+     - 154.9 mW
+     - 156.0 mW
+   * - static IR drop, worst rail
+     - 1.04%
+     - 1.04%
+   * - standard-cell area
+     - 9,551.8 um2, 149.2 of it spare cells
+     - 9,628.9 um2, 149.2 of it spare cells
+   * - setup at SS, hold at SS and FF
+     - +14.3 ps, +0.86 ps
+     - +15.7 ps, +1.87 ps
+   * - setup at SS with the reserved tracks switching (coupling x 2)
+     - +10.9 ps
+     - +14.0 ps
+   * - ``clk_core`` skew, port registers from the mean
+     - 28.6 ps, 13.9 ps
+     - 33.7 ps, 10.4 ps
+   * - hand-off Liberty against the flat block, SS and FF
+     - within 4.43 and 4.12 ps
+     - within 4.76 and 4.47 ps
 
 
 Release 2.1: STATUS event flags
@@ -76,6 +130,26 @@ The groups next to the register block that the change used
 (``spare_000`` to ``spare_002`` and ``spare_012`` to ``spare_015``) keep
 only a few cells; a later fix of the register block finds whole groups at
 ``spare_003``, ``spare_004``, ``spare_016`` and above.
+
+Release 2.1 has two defects at the ports, which release 2.2 mends: a
+section cut short by ``rst_fh_n`` (interface specification, Resets) and
+the slot that a section takes before the first switch after ``rst_core_n``
+(interface specification, Symbol slots). Where the interface specification
+states the repaired behaviour, release 2.1 differs as follows.
+
+* Before the first ``iq_first`` that finds its slot after ``rst_core_n``,
+  release 2.1 takes slot 0 like any free slot (slot 0 first when both are
+  free), and the writes into it wait for the cycles in which the array does
+  not read the same macro pair, so at one or two layers with the IQ stream
+  back to back they wait for the whole symbol, and if the next ``iq_first``
+  is their own symbol's, the rest are suppressed and counted late.
+  Real-time traffic leaves idle cycles at one or two layers and does not
+  meet this; test sources and bring-up patterns can, unless they leave a
+  gap in the IQ stream.
+* In release 2.1 a section cut by ``rst_fh_n`` that waits for a slot or is
+  queued behind another section holds the stream back, then takes a free
+  slot and writes the records that it received, or its beam for a beam-ID
+  section cut in its trailing beats.
 
 
 Release 2.0: full spin with spare cells
@@ -177,7 +251,7 @@ Outline and pins
 The block is 295.488 x 196.56 um (58,081 um2), with its origin at the
 south-west corner. Every signal pin sits on the die edge.
 
-.. list-table:: Pins of release 2.1's hand-off LEF, the same from release 1.3 on (um from the south-west corner)
+.. list-table:: Pins of release 2.2's hand-off LEF, the same from release 1.3 on (um from the south-west corner)
    :header-rows: 1
 
    * - edge
@@ -217,7 +291,7 @@ south-west corner. Every signal pin sits on the die edge.
      - M7
      - x = 147.520 to 147.552 (track 1 of period 48)
 
-.. list-table:: ``ant_data`` pins on the east edge, release 2.1's hand-off LEF
+.. list-table:: ``ant_data`` pins on the east edge, release 2.2's hand-off LEF
    :header-rows: 1
 
    * - antenna
@@ -417,7 +491,7 @@ block coordinates, so in MX they mirror with the block.
    * - static IR drop, worst rail
      - 15.4 mV, 2.19% of 0.7 V (limit 3%, 21 mV)
 
-Release 2.1's recorded sign-off run gives 154.9 mW and a static drop of
+Release 2.2's recorded sign-off run gives 156.0 mW and a static drop of
 1.04% on its worst rail, on release 2.0's grid.
 
 Eight instances draw about 1.24 W on the workload. In release 1.2 the drop
@@ -444,7 +518,7 @@ registers. The chip balances its ``clk_core`` tree to the insertion delay
 below, so that neighbouring instances see the antenna and IQ paths as the
 block was signed off.
 
-.. list-table:: Clocks: pins of release 2.1's hand-off LEF, mean register arrival (ps) of release 1.2's sign-off
+.. list-table:: Clocks: pins of release 2.2's hand-off LEF, mean register arrival (ps) of release 1.2's sign-off
    :header-rows: 1
 
    * - clock
@@ -603,25 +677,21 @@ clocks run at 100 MHz, the resets are held inactive, and every clock gate is
 open. The scan flops have only an inverted output, so a chain of odd length
 returns its pattern inverted.
 
-.. list-table:: Scan chains of release 2.1 (its layout's chain record)
+.. list-table:: Scan chains of release 2.2 (its layout's chain record)
    :header-rows: 1
 
    * - chains
      - clock
      - flops each
      - at ``scan_out``
-   * - 0
-     - ``clk_core``
-     - 732
-     - as sent
-   * - 1 to 6, 8 to 13
-     - ``clk_core``
-     - 727
-     - inverted
-   * - 7
+   * - 0, 1, 3, 4, 6, 7, 9, 10, 12
      - ``clk_core``
      - 728
      - as sent
+   * - 2, 5, 8, 11, 13
+     - ``clk_core``
+     - 727
+     - inverted
    * - 14
      - ``clk_fh``
      - 1,091
@@ -631,10 +701,12 @@ returns its pattern inverted.
      - 95
      - inverted
 
-The chains hold 11,370 flops, and the longest takes 1,091 shift cycles,
+The chains hold 11,373 flops, and the longest takes 1,091 shift cycles,
 about 11 us at 100 MHz. The project's scan shift simulation of release
-2.1's routed netlist (``make scan_shift`` on its layout) found every length
-and inversion as listed. A chip that joins chains of different clocks, or of
+2.2's routed netlist (``make scan_shift`` on its layout) found every length
+and inversion as listed. Release 2.1's chains differ (its chain record:
+chain 0 732 flops as sent, chain 7 728 as sent, chains 1 to 6 and 8 to 13
+727 inverted, 11,370 in all). A chip that joins chains of different clocks, or of
 different instances, needs its own lockup latches between them. In
 functional mode ``scan_en`` must be 0.
 
@@ -724,21 +796,6 @@ Liberty view for ``shift``.
 Open items
 ----------
 
-* Release 2.1 has two defects at the ports that its layout keeps; the RTL
-  after it and ``bfw_n4`` mend them (interface specification, Symbol slots
-  and Resets). A section cut by ``rst_fh_n`` while it waits for a slot or is
-  queued behind another holds the stream back, then takes a free slot and
-  writes what it had received. And before the first switch after
-  ``rst_core_n``, a section's writes into slot 0 wait while the array reads
-  the same macro pair, so at one or two layers with the IQ stream back to
-  back up to the next ``iq_first`` they are lost and counted late.
-  Real-time traffic leaves idle cycles at one or two layers and does not
-  meet the second; test sources and bring-up patterns can, unless they
-  leave a gap in the IQ stream.
-* Release 2.0's global route leaves 3 gcell edges one track over the 25%
-  derated capacity after the stage's repair (4 in its first pass), beside
-  the bus crossing's middle M5 strap pair and in the west region. Detailed
-  routing is clean, with 0 violations.
 * Sign-off extracts each corner with the kit's rules cut to M1 to M7, and
   the hand-off SPEF and Liberty come from the same extraction. The kit has
   one set of rules, so no corner varies the wires.

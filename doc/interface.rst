@@ -16,12 +16,6 @@ with ``N_ANT`` of 4 and the same ports, except that ``ant_data`` is 128 bits
 wide and carries antennas 0 to 3. Antenna ``a`` of a weight vector or of
 ``ant_data`` occupies bits ``32a+31`` to ``32a``.
 
-Release 2.1 is the eight-column block's current layout. The RTL after it,
-from which ``bfw_n4`` is built, mends two defects of release 2.1 at the
-ports: a section cut short by ``rst_fh_n`` (Resets) and the slot that a
-section takes before the first switch after ``rst_core_n`` (Symbol slots).
-Where release 2.1 differs, the text says so.
-
 Ports
 -----
 
@@ -363,12 +357,7 @@ Until the first ``iq_first`` that finds its slot after ``rst_core_n``, the
 array reads slot 0 whatever its state, and no section takes slot 0: a
 section that needs a slot takes slot 1 if it is free and otherwise waits
 for a switch. So no write meets the array's reads, and the antenna samples
-of that time use what slot 0 held before the reset. Release 2.1 takes
-slot 0 then like any free slot (slot 0 first when both are free), and the
-writes into it wait for the cycles in which the array does not read the same
-macro pair, so at one or two layers with the IQ stream back to back they
-wait for the whole symbol, and if the next ``iq_first`` is their own
-symbol's, the rest are suppressed and counted late.
+of that time use what slot 0 held before the reset.
 
 Section rate
 ------------
@@ -412,8 +401,9 @@ six, and accesses to the beam window a few core cycles more.
    * - 0x0000
      - ``ID``
      - read
-     - 0xBF70_0300 + ``N_ANT`` from release 2.1 (0xBF70_0304 in ``bfw_n4``),
-       0xBF70_0200 + ``N_ANT`` from release 1.3, 0xBF70_0100 + ``N_ANT`` before
+     - 0xBF70_0400 + ``N_ANT`` from release 2.2 (0xBF70_0404 in ``bfw_n4``),
+       0xBF70_0300 + ``N_ANT`` from release 2.1, 0xBF70_0200 + ``N_ANT`` from
+       release 1.3, 0xBF70_0100 + ``N_ANT`` before
      - block identifier, version and ``N_ANT``
    * - 0x0001
      - ``LAYERS``
@@ -515,7 +505,8 @@ The flags are registers of the core domain. A read of ``STATUS`` returns
 the flags as they stood at the start of the core cycle in which the read is
 taken, so an event in that cycle shows in the next read. A write and a read
 of ``STATUS`` never meet, because the register port takes one access at a
-time. Software tells from ``ID`` (0xBF70_03xx) that the flags are present.
+time. Software tells from ``ID`` (0xBF70_0300 + ``N_ANT`` or above) that the
+flags are present.
 
 The beam table is kept in SRAM and is not cleared by any reset. A beam
 window write is a read-modify-write of one half of the beam's entry. A beam
@@ -574,19 +565,16 @@ resets have been released.
 
 The fronthaul source shares ``rst_fh_n``, so after ``rst_fh_n`` the first
 beat is a header. The section that was in flight is dropped and counted in
-``RESET_COUNT`` (from release 2.1 it also sets ``STATUS`` bit 4); weights it
-had written stay. The block sees the cut, and counts it, within 30 ns of the
-pin's fall, or of the last write of the section ahead of it if that comes
-later. From then on the cut section makes no further write, takes no slot that it
-has not taken and holds nothing back, whether it was writing, waiting for a
-slot or queued behind other sections; a slot that it had taken stays
-filling with its tag. A ``DROP_COUNT`` or ``LATE_COUNT`` that its header got
-before stands, and no other counter counts it. Whole sections accepted
-before the reset and not yet written are kept and applied, and are not
-counted. In release 2.1 a cut section that waits for a slot or is queued
-behind another section holds the stream back, then takes a free slot and
-writes the records that it received, or its beam for a beam-ID section cut
-in its trailing beats.
+``RESET_COUNT`` (from release 2.1 it also sets ``STATUS`` bit 4); weights
+it had written stay. The block sees the cut, and counts it, within 30 ns of
+the pin's fall, or of the last write of the section ahead of it if that
+comes later. From then on the cut section makes no further write, takes no
+slot that it has not taken and holds nothing back, whether it was writing,
+waiting for a slot or queued behind other sections; a slot that it had
+taken stays filling with its tag. A ``DROP_COUNT`` or ``LATE_COUNT`` that
+its header got before stands, and no other counter counts it. Whole
+sections accepted before the reset and not yet written are kept and
+applied, and are not counted.
 
 After ``rst_core_n`` alone the source may be in mid-section, so the block
 discards beats up to and including the next ``sec_tlast`` unless the last
@@ -618,8 +606,9 @@ Scan
 chain 14 on ``clk_fh`` and chain 15 on ``clk_reg``. Every flip-flop of the
 function is on a chain, and every clock gate is open while ``scan_en`` is
 high. From release 2.0 the layout also holds 131 spare flip-flops, which
-serve no function, have their inputs tied low and are on no chain. Release
-2.1 uses four of them as the ``STATUS`` event flags, on chains 0 to 13 like
-any ``clk_core`` flip-flop, which leaves 127 spare flip-flops off the chains.
+serve no function, have their inputs tied low and are on no chain. The
+``STATUS`` event flags are on chains 0 to 13 like any ``clk_core``
+flip-flop (release 2.1 built them from four of the spares, which its
+integration notes describe).
 In shift mode
 all three clocks run at 100 MHz and the resets are held inactive.

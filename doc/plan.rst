@@ -2441,10 +2441,12 @@ Port repair
 
 Two defects of release 2.1 at the ports (design review, Port defects of
 release 2.1) are mended in the RTL, the model and the interface
-specification. The repair adds no feature. Its RTL and model changes are the
-patches in ``repair/``, which make applies to release 2.1's patched copy
-(``build/status/src``) in ``build/repair/src``; ``bfw_n4`` builds from that
-copy, and releases 2.0 and 2.1 keep their own sources and layouts.
+specification. The repair adds no feature; ``ID`` moves to 0xBF70_0400 +
+``N_ANT`` so that software can tell the repaired block from release 2.1.
+Its RTL and model changes are the patches in ``repair/``, which make
+applies to the event flags' patched copy (``build/status/src``) in
+``build/repair/src``. Release 2.2 of the block and ``bfw_n4`` are built
+from that copy.
 
 Cut sections
 ~~~~~~~~~~~~
@@ -2503,9 +2505,44 @@ them later.
 Cost
 ~~~~
 
-At four columns synthesis gives 29,466 cells and 6,969 registers, against
+At four columns synthesis gives 29,452 cells and 6,969 registers, against
 29,291 and 6,966 before: the look-ahead register, the decompressor's
-``section_header`` and ``header_cut``, and about 170 cells of logic. The
+``section_header`` and ``header_cut``, and about 160 cells of logic. At
+eight columns it gives 52,439 cells and 11,373 registers, against release
+2.0's 51,966 and 11,366 (the four flag registers are new there too). The
 look-ahead's path from the core registers reaches 550 ps of the 709 ps
 period in synthesis's timing without wires, and its path from the crossing's
 storage lies within the crossings' 709 ps bound.
+
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 is the eight-column block on the repaired sources. An ECO on
+release 2.1's routed database would have to add the look-ahead's
+comparison tree, a register and the decompressor's and expander's new
+terms, and remove the expander's read inputs, with the 1,169 spare cells that
+release 2.1 left (127 of them flip-flops); release 2.1's
+limits (no cell changed, at most 150 rerouted nets) could not hold, and the
+spares' places are fixed far from the crossing. Release 2.2 is therefore a
+new run of release 2.0's flow from the repaired sources: the same outline,
+macro places, pins (release 1.3's table), reserved M7 tracks, power grid,
+120 spare groups and settings, with the event flags now synthesized like
+any register. It is held to release 2.0's targets (Release 2.0, Targets),
+with release 2.1's: setup at SS with the reserved-track coupling counted
+twice at least +10 ps. Its hand-off LEF must match release 1.3's pin table,
+so that a top built on release 2.1 takes it unchanged.
+
+Each bit of the expander's write data feeds a register in each pair
+channel of its row, level with the macros' write-data pins, so the bus
+crosses the macros on M6, the only horizontal layer over them. Between
+those pins and the die's edge M6 is filled by the write-data and address
+buses, and where the placer put a half's write-data registers at the die's
+edge, the bus crossed the beam-table macro there too and overflowed the
+global route. A fence beside the macros' west edge keeps each half of those
+registers level with the macros' read-data end, from the central channel
+48 um into its row, where M6 is free (``runs/release-2.2.rst``).
+
+The repair adds about 78 um2 of cells, against release 2.0's area goal,
+which had 77 um2 to spare. The ECO's power recovery sizes the logic down in
+two passes: a pass in name order meets a driver before some of its loads
+are sized down, and the second finds those drivers.

@@ -106,3 +106,11 @@ that decided something.
        placement, the floorplan, clock and placement trials, failed ones
        included, and its first full pass with every sign-off check and the
        own checks
+   * - ``port-repair.rst``, ``signoff-excerpt-n4.txt``
+     - the port repair in the RTL, the model and the cases, and the
+       derivative laid out and signed off again on it
+   * - ``release-2.2.rst``, ``signoff-excerpt-2.2.txt``
+     - the port repair in the eight-column block: a new run rather than an
+       ECO, the write-data fence that cleared the global route's overflow,
+       the second sizing pass that met the area goal, the recorded sign-off
+       run, and the cases that fail on release 2.1's RTL

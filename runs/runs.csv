@@ -65,3 +65,7 @@ date,commit,run,stage,clk_core_wns_ps,clk_core_tns_ps,hold_wns_ps,overflow,drc,c
 2026-12-27,de6b643,bfw_n4 port repair whole run (make n4_signoff),routed and signed-off checks,14.2,0,2.13,1,0,33727,5510.7,SIGNOFF OPEN (29 passed with faults 15 of 15; record pending until release); mutants 28 of 30 and 19 of 20 in control after the look-ahead sweeps; coupling x2 +12.6 ps; SRAM leads 103.1 to 125.5 ps SS and 51.2 to 71.8 ps FF; IR 1.07%; 79.3 mW; SLVT 4.0%; own checks 0 of 10 failed; final DEF 1a93a72428a2
 2026-12-27,36bec90,CI rehearsal (clean clone empty home),CI,,,,,,,,make ci passed in 27.3 minutes: the derivative's chain (repaired model tests and eight-column bench; n4 cases; source checks; layout byte for byte 1a93a72428a2 / aa3b53a313c4) beside the block's chain (releases 2.0 and 2.1 byte for byte aabf989a3c14 and a00d5489da3f)
 2026-12-27,517eae6,make signoff (clean checkout): releases 2.0 and 2.1 and the repaired derivative,routed and signed-off checks,,,,,,,,exit 0 in 112 minutes with every layout from scratch; release 2.0 SIGNOFF PASS (30) and 2.1 SIGNOFF PASS (31) with layouts byte for byte (aabf989a3c14 and a00d5489da3f); bfw_n4 SIGNOFF OPEN (29 passed with 15 of 15 faults; record pending) on a layout byte for byte 1a93a72428a2; own checks of all three passed
+2026-12-27,bfaedee,release 2.2 synthesis (repaired sources),synthesis,-97.8,-80006.1,,,,52439,32906.4,11373 registers (release 2.0 51966 and 11366); ideal clocks and unbuffered wires
+2026-12-27,bfaedee,release 2.2 first layout (flow unchanged),routed and signed-off checks,15.1,0,1.61,23,0,,,sign-off slack electrical and routing only; 26 overflowed edges before the global route's repair and 23 after (17 along the south edge over the beam-table and bank macros); final DEF 51ca410562e9
+2026-12-27,2ac42a4,release 2.2 write-data fence (whole run --record),routed and signed-off checks,14.6,0,2.75,0,0,60883,9629.9,SIGNOFF FAIL: goals (cell area 9629.9 over 9629.2); 28 passed; 155.96 mW; coupling x2 +14.0 ps; own checks and property check passed; final DEF 2f8b3f7599f4
+2026-12-27,d7a1d18,release 2.2 ECO trial at a 13.5 ps power margin,ECO,,,,,,,,stopped after sizing: 2305 registers and 5680 cells sized down (154.6 um2) against 2304 and 5681 (154.5 um2) at 14 ps; not kept
