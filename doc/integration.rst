@@ -29,9 +29,9 @@ the stream. ``ID`` reads 0xBF70_0408 for ``N_ANT`` = 8 (0xBF70_0404 in
 ``bfw_n4``), which tells software that the repair is present. Nothing else
 at the ports changes.
 
-Release 2.2 is a new layout, made by release 2.0's flow from the repaired
-sources on release 2.0's outline, macro places, reserved M7 tracks, power
-grid and spare groups. Its hand-off LEF matches release 1.3's pin table in
+Release 2.2 is a new layout, made by release 2.0's flow with two changes
+(plan, Release 2.2) from the repaired sources, on release 2.0's outline,
+macro places, reserved M7 tracks, power grid and spare groups. Its hand-off LEF matches release 1.3's pin table in
 size, pins, pin shapes and pin order (``make handoff_pins``), so a top
 built against release 2.1's LEF takes release 2.2's unchanged. Every cell
 is placed anew, so the Liberty models (the same arcs, with the new port

@@ -66,6 +66,11 @@ date,commit,run,stage,clk_core_wns_ps,clk_core_tns_ps,hold_wns_ps,overflow,drc,c
 2026-12-27,36bec90,CI rehearsal (clean clone empty home),CI,,,,,,,,make ci passed in 27.3 minutes: the derivative's chain (repaired model tests and eight-column bench; n4 cases; source checks; layout byte for byte 1a93a72428a2 / aa3b53a313c4) beside the block's chain (releases 2.0 and 2.1 byte for byte aabf989a3c14 and a00d5489da3f)
 2026-12-27,517eae6,make signoff (clean checkout): releases 2.0 and 2.1 and the repaired derivative,routed and signed-off checks,,,,,,,,exit 0 in 112 minutes with every layout from scratch; release 2.0 SIGNOFF PASS (30) and 2.1 SIGNOFF PASS (31) with layouts byte for byte (aabf989a3c14 and a00d5489da3f); bfw_n4 SIGNOFF OPEN (29 passed with 15 of 15 faults; record pending) on a layout byte for byte 1a93a72428a2; own checks of all three passed
 2026-12-27,bfaedee,release 2.2 synthesis (repaired sources),synthesis,-97.8,-80006.1,,,,52439,32906.4,11373 registers (release 2.0 51966 and 11366); ideal clocks and unbuffered wires
-2026-12-27,bfaedee,release 2.2 first layout (flow unchanged),routed and signed-off checks,15.1,0,1.61,23,0,,,sign-off slack electrical and routing only; 26 overflowed edges before the global route's repair and 23 after (17 along the south edge over the beam-table and bank macros); final DEF 51ca410562e9
+2026-12-27,bfaedee,release 2.2 first layout (flow unchanged),routed and signed-off checks,15.1,0,1.61,23,0,,,sign-off slack electrical and routing only; 26 overflowed edges before the global route's repair and 23 after (16 along the south edge and 1 along the north edge over the macros, 6 in the central channel); final DEF 51ca410562e9
 2026-12-27,2ac42a4,release 2.2 write-data fence (whole run --record),routed and signed-off checks,14.6,0,2.75,0,0,60883,9629.9,SIGNOFF FAIL: goals (cell area 9629.9 over 9629.2); 28 passed; 155.96 mW; coupling x2 +14.0 ps; own checks and property check passed; final DEF 2f8b3f7599f4
 2026-12-27,d7a1d18,release 2.2 ECO trial at a 13.5 ps power margin,ECO,,,,,,,,stopped after sizing: 2305 registers and 5680 cells sized down (154.6 um2) against 2304 and 5681 (154.5 um2) at 14 ps; not kept
+2026-12-28,d7a1d18,release 2.2 second sizing pass (whole run --record),routed and signed-off checks,15.7,0,1.87,0,0,60880,9628.9,SIGNOFF PASS (29 passed); 155.96 mW; skew 33.7 ps; IR 1.04%; coupling x2 +14.0 ps; look-ahead +21.9 ps into and +31.3 ps through; mutants 27 of 30 and 19 of 20; own checks and property check passed; final DEF cfe5aa50ab11 GDS 31f11b0b9642
+2026-12-28,d7a1d18,bfw_n4 on release 2.2's sources and flow,routed and signed-off checks,15.3,0,2.15,0,0,33770,5502.9,SIGNOFF OPEN (29 passed with faults 15 of 15; record pending); 79.3 mW; coupling x2 +14.0 ps; own checks 0 of 10 failed; final DEF 8f3276a2d17b GDS a59aabd74051
+2026-12-28,1690c23,CI rehearsal (clean clone empty home),CI,,,,,,,,make ci passed in 42.8 minutes beside a whole sign-off run; both layouts byte for byte (cfe5aa50ab11 and 8f3276a2d17b)
+2026-12-28,de78ec1,make signoff (clean checkout): release 2.2 and the derivative,routed and signed-off checks,,,,,,,,exit 0 in 88 minutes with both layouts byte for byte; release 2.2 SIGNOFF PASS (30 with the record); bfw_n4 SIGNOFF OPEN (29 passed; record pending); own checks reserved-track timing hand-off pins and property check passed
+2026-12-28,fdc926b,release 2.2 signoff run --release,routed and signed-off checks,15.7,0,1.87,0,0,60880,9628.9,SIGNOFF PASS (30 passed with the record) on the layout of d7a1d18 (cfe5aa50ab11)
