@@ -83,8 +83,8 @@ else at the ports changes.
 The change is made in metal alone on release 2.0's layout, with 42 of its
 spare cells: every cell keeps its master, place and threshold voltage, and
 the fill is the same. The outline, pins, pin shapes and pin order are
-release 1.3's (``make status_handoff`` holds the hand-off LEF to the pin
-table), so a top built against release 2.0's LEF takes release 2.1's
+release 1.3's (``make status_handoff`` at commit 1f5b49d holds the
+hand-off LEF to the pin table), so a top built against release 2.0's LEF takes release 2.1's
 unchanged. The Liberty models have the same arcs, with port timing read
 again from the new layout; the GDS, netlist and SPEF are new.
 

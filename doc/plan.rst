@@ -2137,8 +2137,8 @@ Names and sizes
      - ``signoff/bfw.toml``, ``signoff/bfw_status.toml``
      - ``signoff/bfw_n4.toml``
    * - ``ID``
-     - 0xBF70_0308
-     - 0xBF70_0304
+     - 0xBF70_0308 (0xBF70_0408 from release 2.2)
+     - 0xBF70_0304 (0xBF70_0404 on release 2.2's sources)
    * - macros
      - 18
      - 9
