@@ -800,11 +800,11 @@ Open items
   the hand-off SPEF and Liberty come from the same extraction. The kit has
   one set of rules, so no corner varies the wires.
 * The sign-off DRC deck runs on 120 of the die's 600 windows, and the 12
-  rules that stock blocks break are not judged. On the release layout five
-  draws together covered 297 windows without a judged marker, and most of
-  the others lie over macros. The kit has no LVS deck, so LVS traces metal and vias to
-  the cell pins without extracting devices, and the macros are taken as
-  their LEF pins.
+  or 13 rules that stock blocks break are not judged. On release 2.2's
+  layout five draws together covered 293 windows without a judged marker,
+  and most of the others lie over macros (``runs/drc-windows-unchecked-2.2.txt``).
+  The kit has no LVS deck, so LVS traces metal and vias to the cell pins
+  without extracting devices, and the macros are taken as their LEF pins.
 * The reserved-track timing does not cover timing windows, bus edges faster
   than the block's, crosstalk glitches, hold with the tracks filled, the
   typical corner or ``shift``.

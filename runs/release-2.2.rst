@@ -207,6 +207,9 @@ Clean rebuilds
   sign-off run; both layouts came out byte for byte (release 2.2
   cfe5aa50ab11 and 31f11b0b9642, ``bfw_n4`` 8f3276a2d17b and a59aabd74051),
   and the routed netlists of both were proved equal to the RTL.
+- CI again on a clean clone of commit ffdec1a, which adds the look-ahead
+  timing and the records: passed in 33.4 minutes beside sign-off's DRC
+  draws, both layouts byte for byte.
 - ``make signoff`` in a clean clone of commit de78ec1 with an empty build
   folder: both layouts byte for byte as above; release 2.2 SIGNOFF PASS (30
   checks, the record included, faults 10 of 10); its reserved-track timing,
@@ -256,8 +259,10 @@ What is open
 - Survivor 21 of the mutant check (above): a bench check that accepts
   either of two sets of results, or a property on the write enables of the
   reading slot, would catch it; neither is written.
-- Sign-off's DRC deck drew 120 of the die's 600 windows in the recorded
-  run; no more draws were made on this layout.
+- Sign-off's DRC deck checked 293 of the die's 600 windows in five draws
+  (the recorded run and ``make drc_seeds`` with seeds 1 to 4), each with no
+  judged marker; the other 307 are listed in
+  ``drc-windows-unchecked-2.2.txt``.
 - The derivative ``bfw_n4`` is not released (no release record, hand-off
   views or locked outline).
 - Release 2.1's ECO script, its make rules (``eco/status.mk``) and its

@@ -74,3 +74,5 @@ date,commit,run,stage,clk_core_wns_ps,clk_core_tns_ps,hold_wns_ps,overflow,drc,c
 2026-12-28,1690c23,CI rehearsal (clean clone empty home),CI,,,,,,,,make ci passed in 42.8 minutes beside a whole sign-off run; both layouts byte for byte (cfe5aa50ab11 and 8f3276a2d17b)
 2026-12-28,de78ec1,make signoff (clean checkout): release 2.2 and the derivative,routed and signed-off checks,,,,,,,,exit 0 in 88 minutes with both layouts byte for byte; release 2.2 SIGNOFF PASS (30 with the record); bfw_n4 SIGNOFF OPEN (29 passed; record pending); own checks reserved-track timing hand-off pins and property check passed
 2026-12-28,fdc926b,release 2.2 signoff run --release,routed and signed-off checks,15.7,0,1.87,0,0,60880,9628.9,SIGNOFF PASS (30 passed with the record) on the layout of d7a1d18 (cfe5aa50ab11)
+2026-12-28,ffdec1a,CI rehearsal (clean clone empty home),CI,,,,,,,,make ci passed in 33.4 minutes beside DRC draws; both layouts byte for byte (cfe5aa50ab11 and 8f3276a2d17b)
+2026-12-28,32e71f4,release 2.2 DRC draws (make drc_seeds seeds 1 to 4),DRC,,,,,0,,,each draw SIGNOFF PARTIAL with drc passed and 0 judged markers; with the recorded run 293 of 600 windows checked; unchecked windows in runs/drc-windows-unchecked-2.2.txt
