@@ -567,7 +567,7 @@ The fronthaul source shares ``rst_fh_n``, so after ``rst_fh_n`` the first
 beat is a header. The section that was in flight is dropped and counted in
 ``RESET_COUNT`` (from release 2.1 it also sets ``STATUS`` bit 4); weights
 it had written stay. The block sees the cut, and counts it, within 30 ns of
-the pin's fall, or of the last write of the section ahead of it if that
+the pin's fall, or of the last write of the sections ahead of it if that
 comes later. From then on the cut section makes no further write, takes no
 slot that it has not taken and holds nothing back, whether it was writing,
 waiting for a slot or queued behind other sections; a slot that it had

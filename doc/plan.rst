@@ -2483,10 +2483,14 @@ abort then sit in the crossing until a slot frees.
 The block sees the cut 9 to 22 ns after the pin falls in the directed runs.
 The look-ahead reports an abort only when it is the first section end among
 the stored words, so where beats of earlier sections are still ahead of the
-cut section, the block sees the cut once the decompressor has read them,
-which is before the last write of the section ahead of it. The interface
+cut section, the block sees the cut once the decompressor has read them. A
+section ahead that writes has been read before its last write, and a
+dropped one is drained as soon as its header is processed. A late section
+ahead is judged only when the expander takes up its header, after the last
+write of the sections ahead of it, and only then does the decompressor
+drain it, so the cut is seen after that last write. The interface
 specification (Resets) bounds it so: within 30 ns of the pin's fall, or of
-the last write of the section ahead if that comes later.
+the last write of the sections ahead of it if that comes later.
 
 Slot rule
 ~~~~~~~~~
